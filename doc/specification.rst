@@ -1,0 +1,421 @@
+INUYAMA-PCD specification
+=========================
+
+INUYAMA-PCD is the finite-alphabet precoder of a 64-antenna, 8-user downlink
+with 1-bit DACs. For every vector of eight users' QAM symbols it runs eight
+forward-backward iterations on a relaxed antenna vector x and then sends one
+sign bit on I and one on Q for each of the 64 antennas. It is built in ASAP7
+for a core clock of 1.125 GHz (0.888 ns) at the slow corner (SS, 0.63 V,
+100 C).
+
+The design has two levels. ``pcd_slice`` is a hardened antenna slice that owns
+16 antennas, and ``pcd_top`` places four copies of it (``u_slice0`` to
+``u_slice3``) around a vertical spine that holds the hub, the scheduler, the
+two queue SRAMs and the APB registers. Slice ``s`` owns antennas ``16s`` to
+``16s + 15``.
+
+The ports, registers and the outcome of every conflict are given in the
+interface description (INUYAMA-PCD interface, all sections). This document
+gives the algorithm, the number formats, the schedule, the pipelines, the
+floorplan and the clocking.
+
+Algorithm
+---------
+
+H is the 8 x 64 channel, s the symbol vector and x the antenna vector. x is
+zero when a vector starts. One iteration does the following.
+
+1. Forward pass. Each slice forms the partial sum ``p = H_s x_s`` over its 16
+   antennas for all 8 users.
+2. Residual. The hub adds the four partial sums to ``y = H x`` and forms
+   ``r = y - rho s``, rounded and saturated to 12 bits.
+3. Backward pass. Each slice forms ``g = H_s^H r`` for its 16 antennas.
+4. Step and projection. ``x = clip(beta (x - tau g), -1, +1)`` on I and Q of
+   each antenna.
+
+After the eighth iteration the sign of each component of x is the output. The
+first forward pass sees x = 0 and gives p = 0, so the first iteration is the
+matched-filter start ``x = clip(beta tau rho H^H s)``.
+
+Number formats
+--------------
+
+All values are two's complement unless they are marked unsigned. A complex
+value is stored with I in the lower half of its field and Q in the upper half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - field of user u or antenna a
+   * - channel H[u][a]
+     - 8-bit I and Q, one 128-bit column per antenna
+     - I in bits 16u+7..16u, Q in 16u+15..16u+8
+   * - symbol s[u]
+     - 7-bit I and Q in 8-bit fields; bit 7 of each field is ignored
+     - I in bits 16u+6..16u, Q in 16u+14..16u+8
+   * - antenna state x[a]
+     - 8-bit I and Q, +1.0 = 64, always within -64..+64
+     - internal
+   * - partial sum p[u]
+     - 20-bit I and Q, 320 bits a slice
+     - I in bits 40u+19..40u, Q in 40u+39..40u+20
+   * - residual r[u]
+     - 12-bit I and Q, 192 bits
+     - I in bits 24u+11..24u, Q in 24u+23..24u+12
+   * - tau, beta
+     - 8-bit unsigned
+     - beta = 64 is 1.0
+   * - rho
+     - 12-bit unsigned
+     -
+
+Arithmetic
+----------
+
+Every step below is exact, and the reference model computes the same integers.
+``>>>`` is an arithmetic shift right, so ``(v + 2^(k-1)) >>> k`` rounds half up.
+``sat12`` limits to -2048..2047 and ``clip64`` to -64..+64.
+
+Forward pass, for each user u of slice s::
+
+    pI[u] = sum over a of (HI[u][a] xI[a] - HQ[u][a] xQ[a])
+    pQ[u] = sum over a of (HI[u][a] xQ[a] + HQ[u][a] xI[a])
+
+A real product is at most 2^13 in magnitude and a complex part 2^14, so the sum
+over 16 antennas stays below 2^18 and 20 bits hold it without saturation.
+
+Residual, for each user u, in the hub::
+
+    yI[u] = pI0[u] + pI1[u] + pI2[u] + pI3[u]          (22 bits)
+    rI[u] = sat12((yI[u] - rho sI[u] + 32) >>> 6)      (Q alike)
+
+Backward pass, for each antenna a, with the conjugate folded into the final
+add and subtract so that HQ = -128 is never negated::
+
+    gI[a] = sum over u of (HI[u][a] rI[u] + HQ[u][a] rQ[u])     (24 bits)
+    gQ[a] = sum over u of (HI[u][a] rQ[u] - HQ[u][a] rI[u])
+
+Step and projection, for I and for Q of each antenna::
+
+    d = (tau g + 2^17) >>> 18             (14 bits)
+    v = x - d                             (15 bits)
+    x = clip64((beta v + 32) >>> 6)
+
+In the first iteration of a vector x is taken as zero in both passes. The
+output bit of a component is its sign bit after the eighth iteration: 1 when
+the component is negative, 0 when it is zero or positive.
+
+Scaling
+~~~~~~~
+
+With H scaled by 1/128 and x and s by 1/64, ``y = 8192 (H x)``, the residual
+is ``128 r`` and g is ``16384 g``, so the parameters map to the algorithm as
+``rho = 128 rho_real``, ``tau = 16384 tau_real`` and ``beta = 64 beta_real``.
+The reset values (tau 32, beta 64, rho 256) give a step of about 0.002 and a
+symbol scale of 2 for a channel whose components have a standard deviation of
+about 32.
+
+Schedule
+--------
+
+``LANES`` (8, or 4 after trial synthesis) sets how many complex multipliers a
+slice has. With 8 lanes a slice reads one channel column a cycle, so a pass
+over its 16 antennas takes a 16-cycle phase. With 4 lanes a column takes two
+cycles and a phase 32.
+
+Two vectors are in flight, in contexts A and B. The scheduler runs a fixed,
+free-running sequence of slots, one phase each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot (mod 4)
+     - 0
+     - 1
+     - 2
+     - 3
+   * - work
+     - A forward
+     - B forward
+     - A backward
+     - B backward
+
+A vector takes 32 slots from its first to its last. A context that is free at
+the start of its forward slot takes the next waiting vector, if the start
+rules of the interface description allow it. A context therefore finishes one
+vector in 512 cycles, and two contexts give one vector every 256 cycles (512
+with four lanes). Every vector takes the same number of cycles, so vectors
+leave in the order in which they were accepted.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+Edges are counted from the edge at which the slice's command register takes a
+slot command (edge 0). For antenna k of the phase (LANES = 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - forward pass
+     - backward pass
+   * - 1 + k
+     - read address registered (set, k)
+     - read address registered
+   * - 2 + k
+     - SRAM read
+     - SRAM read
+   * - 3 + k
+     - operand register (bank select), x[k] operand
+     - operand register (bank select)
+   * - 4 + k
+     - lane products
+     - lane products (H by the context's residual)
+   * - 5 + k
+     - accumulate into the 8 user accumulators
+     - first tree level
+   * - 6 + k
+     -
+     - g[k] register
+   * - 7 + k
+     -
+     - tau g register
+   * - 8 + k
+     -
+     - beta (x - d) register, old x[k] read
+   * - 9 + k
+     -
+     - clipped x[k] written, sign bit gathered
+   * - 21
+     - partial-sum register, ``psum_valid``
+     -
+   * - 25
+     -
+     - sign register, ``sign_valid`` (last iteration only)
+
+With four lanes antenna k is read at edge 1 + 2k, each column is worked in two
+halves (users 0 to 3, then 4 to 7), and the accumulators and g collect both
+halves. The partial sum then follows at edge 37 and the sign register at 41.
+
+Round trip
+~~~~~~~~~~
+
+Between a context's forward and backward phases lies the other context's
+phase. In that gap the slice's forward pipeline, the hub and the residual path
+must all fit. Counted from the command of A's forward phase (edge 0), its last
+address is at edge 16 and its first backward operand at edge 35, 19 edges
+later. The budget is::
+
+    forward latency (16 to 21)          5
+    hub round trip (21 to 28)           7
+    residual register to operand        7 at most
+    total                              19
+
+The hub round trip is exactly 7 cycles for all four slices, from the slice's
+partial-sum register to its residual register. The stages are the hub's input
+register, two adder levels, the subtraction of rho s, rounding and saturation,
+and one output register for each slice. The residual of context B arrives at
+edge 44, while A's backward pass still reads operands up to edge 50, so each
+slice keeps one residual register for each context.
+
+Between a context's backward phase and its next forward phase, x[k] is written
+at edge 9 + k of the backward phase and read again 35 edges later, so no
+bypass is needed.
+
+Units
+-----
+
+Slice (``pcd_slice``)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - channel store
+     - ``pcd_channel_store``
+     - four ``fakeram_256x64`` macros behind ``pcd_sram_256x64``: bank 0 and
+       bank 1, each a lo half (users 0 to 3) and a hi half (users 4 to 7), at
+       address {set, antenna}. The read data pass a bank-select mux into the
+       128-bit operand register.
+   * - lane array
+     - ``pcd_lane_array``, ``pcd_complex_multiplier``
+     - LANES complex multipliers, 8-bit channel by 12-bit operand, shared by
+       both passes, and 8 forward accumulators whatever LANES is.
+   * - residual registers
+     - ``pcd_slice``
+     - two 192-bit registers, one per context, loaded by ``res_valid`` into
+       the one that ``res_context`` names.
+   * - conjugate adder tree
+     - ``pcd_adder_tree``
+     - sums the backward products into g[k], one antenna a cycle.
+   * - step and projection
+     - ``pcd_step_unit``
+     - d, v and the clipped x as in Arithmetic.
+   * - antenna state
+     - ``pcd_antenna_state``
+     - x for 16 antennas and both contexts (512 flops), the per-context tau and
+       beta, and the 32-bit sign register.
+   * - slice control
+     - ``pcd_slice_control``
+     - the command register, the read-address sequence, the tags that follow
+       each pipeline stage, and the root clock gate with its ungated enable
+       and reset registers.
+
+Top (``pcd_top``)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - symbol queue
+     - ``pcd_symbol_queue``
+     - one ``fakeram_256x128`` FIFO behind ``pcd_sram_256x128``, with a
+       two-entry skid buffer at the input and a prefetch register at the head.
+       A word holds the 16 seven-bit symbol components (112 bits) and the
+       vector's ``sym_tuser`` (117 bits).
+   * - sign queue
+     - ``pcd_sign_queue``
+     - one ``fakeram_256x128`` FIFO in front of the ``sgn_`` stream with a
+       two-entry output register.
+   * - scheduler
+     - ``pcd_scheduler``
+     - the slot counter, the two contexts with their latched parameters, the
+       start rules, the slot commands and the slices' clock enables.
+   * - hub
+     - ``pcd_hub``
+     - the four-way reduction, rho s for each context, rounding, the residual
+       broadcast, and the sign gather.
+   * - channel loader
+     - ``pcd_channel_loader``
+     - the ``chl_`` input buffer, the bank interlock and the steering of each
+       beat to its slice.
+   * - registers
+     - ``pcd_apb_registers``, ``pcd_parameter_transfer``
+     - the APB register file in the ``apb_clk`` domain and the handshake that
+       moves a committed parameter set into the core domain.
+
+Library wrappers: ``pcd_sram_256x64`` and ``pcd_sram_256x128`` hold the
+macros and assert that a read and a write never meet in one cycle,
+``pcd_clock_gate`` holds the ICG cell, ``pcd_synchronizer`` is the two-flop
+synchronizer, and ``pcd_reset_synchronizer`` synchronizes a reset with a
+``test_mode`` bypass.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``core_clk``
+     - ``clk``
+     - 0.888 ns
+     - 10 ns
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. A slice has
+only ``core_clk``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each slice has one ICG at its clock root. Its enable arrives on ``clk_en``
+from the scheduler, is registered inside the slice on the ungated clock, and
+then drives the gate, so the enable never races the early slice clock across
+the boundary. The slice's reset input register is also on the ungated clock,
+and the gate is held open while that register holds reset, and in test mode.
+The two ungated registers are balanced with the gated port registers by the
+clock tree.
+
+The scheduler raises ``clk_en`` at least two cycles before the first slot
+command or channel write for a slice, and holds it until the slice's last
+pipeline stage has finished.
+
+Finer gates are inferred by Yosys on enabled registers at both levels. The
+synchronous reset is folded into the enable before the gates are inferred,
+because clock gating would otherwise drop a reset that overrides the enable.
+Every ICG takes ``scan_en`` on its SE pin.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain, both active
+low. Each is synchronized in its own domain by two flops, and the synchronized
+reset acts synchronously, because ASAP7's scan flops have no asynchronous
+reset. The reset synchronizers are the only unscanned flops, and ``test_mode``
+bypasses them. The slices take the top's synchronized core reset on their
+``rst_n`` port as a synchronous input. What each reset does, and its minimum
+length, are given in the interface description.
+
+Scan
+~~~~
+
+Full scan with mux-D flops, one clock domain per chain, and no chain ending
+on a synchronizer. Each slice has 8 chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. The top brings the slices' chains to its own
+``scan_in``/``scan_out`` ports, bits 8s+7..8s for slice s, and adds 16 chains
+of its own on bits 47..32. ``scan_en`` and ``test_mode`` are top inputs.
+Chains hold at most about 500 flops.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is planned at about 93 x 121 um (aspect 1:1.3, long edge vertical)
+at 54% utilization, for 27,000 cells of about 0.12 um2 and 2,809 um2 of SRAM.
+All ports are on the east edge. The hub end of that edge is its south end in
+R0 and holds ``res_``, ``psum_`` and ``clk``; the channel write, signs, slot
+command and test ports follow towards the north.
+
+The four SRAMs form two columns at the west edge, all placed MY so that their
+pins face east. The west column holds the lo halves of both banks and the east
+column the hi halves, so each bank-select mux sits beside its own two macros.
+A 10 um channel between the columns takes the west column's pins and its
+registers. The lo operands cross the east column on M6 (M5 is vertical in
+ASAP7), and M5 over the macros is left for the straps to their M4 supply pins.
+The lanes fill the band between the SRAMs and the port edge, with the adder
+tree, step unit and partial-sum registers at the south end next to the hub
+pins. Each SRAM input has room for about five hold buffers at its pins.
+
+Top
+~~~
+
+The die is planned at about 232 x 260 um. The slices sit in the corners with
+their port edges towards a vertical spine about 40 um wide: ``u_slice0``
+north-west in R0, ``u_slice1`` north-east in MY, ``u_slice2`` south-west in MX
+and ``u_slice3`` south-east in R180. The mirroring keeps every slice's hub end
+at the die's horizontal centre line, and each pin stands at the same distance
+from the centre in all four copies, so one pin order serves all orientations.
+The channel between the north and south slices is at most 10 um.
+
+The spine holds, from north to south, the APB registers and stream inputs, the
+symbol queue SRAM, the scheduler and hub at the centre between the four hub
+ends, and the sign queue SRAM. Symbols, channel load and APB enter on the north
+edge within the spine's width, and the signs leave on the south edge.
+
+The clock enters at the spine and its root is at the die centre, with four
+equal branches to the slices' clock pins. A slice's own insertion delay lies
+behind its pin, so the top tree reaches each slice pin earlier by that delay,
+measured at each corner, and the top's registers line up with the slices'
+registers rather than with their pins.
+
+Routing layers are M1 to M6 in a slice and M1 to M7 at the top. The top's
+power mesh is on M8 and M9, tied to the slices' M6 power pins through M7
+stubs. The static drop budget of 3% per rail is split 1% inside a slice and 2%
+at the top, each SRAM counted at 3 mW.

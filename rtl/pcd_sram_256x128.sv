@@ -1,0 +1,25 @@
+// Queue macro
+module pcd_sram_256x128 (
+  input  logic         clk,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // The macro is single-port, so each queue arbitrates its own port.
+  always @(posedge clk) begin
+    assert (!(read && write));
+  end
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
