@@ -69,7 +69,7 @@ and APB ports on the rising edge of ``apb_clk``.
      - out
      - 128
      - one sign vector: bit 2a is the I sign and bit 2a+1 the Q sign of
-       antenna a, 1 for negative
+       antenna a, 1 for negative (slice s's antenna k is a = 16s + k)
    * - ``apb_paddr``
      - in
      - 12
@@ -133,8 +133,9 @@ vector starts, so a stalled ``sgn_tready`` fills first the sign queue and then
 the symbol queue, and loses nothing.
 
 At full load, with both queues never empty and ``sgn_tready`` high, one sign
-vector leaves every 256 cycles with 8 lanes (512 with 4). The first sign
-vector of a vector accepted into an idle design leaves about 600 cycles later.
+vector leaves every 256 cycles with 8 lanes (512 with 4). The sign vector of
+a vector accepted into an idle design leaves within 700 cycles (1,300 with 4
+lanes).
 
 Channel load
 ~~~~~~~~~~~~
@@ -168,8 +169,8 @@ tau, beta and rho are written to staging registers in the APB domain and take
 effect in the core only as a complete set, when ``COMMIT`` is written. The
 core's active set is latched by each vector when it starts and kept for all
 eight of its iterations, so a vector uses either the complete old set or the
-complete new one. After a core reset the active set is the reset set (tau 32,
-beta 64, rho 256) until the next commit completes.
+complete new one. After a core reset the active set is the reset set (tau 112,
+beta 88, rho 1024) until the next commit completes.
 
 Registers
 ---------
@@ -192,21 +193,22 @@ erroneous read returns 0.
      - ``ID``
      - RO
      - 0x5043_0108
-     - [31:16] 0x5043, [15:8] revision 0x01, [7:0] LANES
+     - [31:16] 0x5043, [15:8] revision 0x01, [7:0] LANES (0x04 with four
+       lanes)
    * - 0x004
      - ``TAU``
      - RW
-     - 0x0000_0020
+     - 0x0000_0070
      - [7:0] staged tau
    * - 0x008
      - ``BETA``
      - RW
-     - 0x0000_0040
+     - 0x0000_0058
      - [7:0] staged beta
    * - 0x00C
      - ``RHO``
      - RW
-     - 0x0000_0100
+     - 0x0000_0400
      - [11:0] staged rho
    * - 0x010
      - ``COMMIT``
@@ -232,7 +234,7 @@ Errors (``apb_pslverr`` high):
 - a write to ``TAU``, ``BETA``, ``RHO`` or ``COMMIT`` while a transfer is
   pending (``COMMIT`` reads 1).
 
-A commit completes in about 10 APB cycles when the core is out of reset. A
+A commit completes within 10 APB cycles when the core is out of reset. A
 commit written while the core is in reset stays pending and completes after
 the core reset ends.
 
@@ -349,12 +351,14 @@ slice takes ``cfg_tau`` and ``cfg_beta`` for the command's context when
 edge at which the slice's input register takes ``ctl_valid``, ``psum_valid``
 is high after edge 21 (37 with 4 lanes) of a forward command, the residual of
 that pass must be in the slice's residual register by edge 2 of the
-context's backward command (edge 34 of the forward one), and ``sign_valid`` is high after edge 25 (41) of a
+context's backward command (edge 34 of the forward one with 8 lanes, 66 with
+4), and ``sign_valid`` is high after edge 25 (41) of a
 last-iteration backward command. ``res_valid`` loads the residual register of
 ``res_context``; the top sends it 7 cycles after ``psum_valid``.
 
 ``clk_en`` is high in the slice's register at least one cycle before any cycle
 in which its input registers take ``ctl_valid`` or ``ld_valid``, and stays high
-until ``sign_valid`` or the last write has completed. ``ld_valid`` never meets
+through the edge that clears the last ``psum_valid`` or ``sign_valid`` and the
+edge of the last SRAM write. ``ld_valid`` never meets
 a read of the same bank: the top's interlock keeps writes and reads of one bank
 apart by at least the length of the slice's pipeline.

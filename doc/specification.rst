@@ -112,10 +112,12 @@ Scaling
 
 With H scaled by 1/128 and x and s by 1/64, ``y = 8192 (H x)``, the residual
 is ``128 r`` and g is ``16384 g``, so the parameters map to the algorithm as
-``rho = 128 rho_real``, ``tau = 16384 tau_real`` and ``beta = 64 beta_real``.
-The reset values (tau 32, beta 64, rho 256) give a step of about 0.002 and a
-symbol scale of 2 for a channel whose components have a standard deviation of
-about 32.
+``rho = 128 rho_real``, ``tau = 1024 tau_real`` and ``beta = 64 beta_real``.
+The reset values (tau 112, beta 88, rho 1024) give a step of about 0.11, a
+projection gain of 1.375 and a symbol scale of 8. For channels whose
+components have a standard deviation of about 32 and 16-QAM symbols, the
+reference model's float check finds the best results near this point, and the
+signs agree with the floating-point algorithm in 99.4% of the components.
 
 Schedule
 --------
@@ -330,6 +332,37 @@ Clocks and modes
 Uncertainty is 27 ps for setup and 8 ps for hold in both modes. A slice has
 only ``core_clk``.
 
+The ports' outside delays in the functional mode are counted from the mean
+clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - source or load
+   * - ``sym_*``
+     - 355 ps
+     - 355 ps
+     - the adjacent modulator
+   * - ``chl_*``
+     - 445 ps
+     - 445 ps
+     - the channel estimator across the die
+   * - ``sgn_*``
+     - 445 ps
+     - 445 ps
+     - the DAC serializers
+   * - ``apb_p*``
+     - 4.5 ns
+     - 4.5 ns
+     - the APB bridge
+
+Every port is driven by a BUFx4 cell and loaded with 5 fF. Crossings between
+the two clocks and the asynchronous reset inputs are bounded to one core
+period (0.888 ns).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -369,7 +402,8 @@ on a synchronizer. Each slice has 8 chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``. The top brings the slices' chains to its own
 ``scan_in``/``scan_out`` ports, bits 8s+7..8s for slice s, and adds 16 chains
 of its own on bits 47..32. ``scan_en`` and ``test_mode`` are top inputs.
-Chains hold at most about 500 flops.
+Chains hold at most about 500 flops. The top's chains are split by clock
+domain, and the run records give each chain's domain and length.
 
 Floorplan
 ---------
@@ -406,8 +440,9 @@ The channel between the north and south slices is at most 10 um.
 
 The spine holds, from north to south, the APB registers and stream inputs, the
 symbol queue SRAM, the scheduler and hub at the centre between the four hub
-ends, and the sign queue SRAM. Symbols, channel load and APB enter on the north
-edge within the spine's width, and the signs leave on the south edge.
+ends, and the sign queue SRAM. Clocks, resets, symbols, channel load, APB and
+the test ports enter on the north edge within the spine's width, and the signs
+leave on the south edge.
 
 The clock enters at the spine and its root is at the die centre, with four
 equal branches to the slices' clock pins. A slice's own insertion delay lies

@@ -20,9 +20,9 @@ package pcd_pkg;
   localparam int TAU_BITS = 8;
   localparam int BETA_BITS = 8;
   localparam int RHO_BITS = 12;
-  localparam logic [TAU_BITS-1:0] TAU_RESET = 8'd32;
-  localparam logic [BETA_BITS-1:0] BETA_RESET = 8'd64;
-  localparam logic [RHO_BITS-1:0] RHO_RESET = 12'd256;
+  localparam logic [TAU_BITS-1:0] TAU_RESET = 8'd112;
+  localparam logic [BETA_BITS-1:0] BETA_RESET = 8'd88;
+  localparam logic [RHO_BITS-1:0] RHO_RESET = 12'd1024;
 
   // Scan ports
   localparam int SLICE_SCAN_CHAINS = 8;

@@ -1,0 +1,153 @@
+INUYAMA-PCD integration notes
+=============================
+
+INUYAMA-PCD is delivered as one hard block, ``pcd_top``, that contains the
+four antenna slices and all 18 SRAMs. It has one supply, two clocks and two
+active-low resets, and it talks to the chip over three AXI4-Stream interfaces
+and APB. The behaviour at its ports is defined in INUYAMA-PCD interface, and
+the design, floorplan and clocking in INUYAMA-PCD specification.
+
+Deliverables
+------------
+
+Every view below is built by make from a clean checkout with the installed
+tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - RTL
+     - SystemVerilog of ``pcd_top`` and ``pcd_slice``, with the SRAMs, clock
+       gates and synchronizers behind their wrappers
+   * - constraints
+     - SDC for the ``func`` and ``shift`` modes
+   * - GDS
+     - the routed block, slices and macros included
+   * - LEF
+     - outline, signal and power pins, and obstructions
+   * - Liberty
+     - one timing model for each sign-off corner
+   * - netlist
+     - the final gate-level Verilog
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - the sign-off constraints of each mode
+
+The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram_256x128``
+models, so every figure that rests on them is an estimate. Area, power, clock
+insertion delays and timing margins are given in the run records once they
+are measured.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - drives
+   * - ``core_clk``
+     - ``clk``
+     - 0.888 ns
+     - 10 ns
+     - the spine and the four slices
+   * - ``apb_clk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - the register file only
+
+Both clocks come from the chip. The block has no PLL, divider or clock mux,
+and the clock root of ``core_clk`` is at the die centre. ``apb_clk`` is
+asynchronous to ``core_clk`` and every crossing is synchronized inside, so
+the chip must treat the two clocks as asynchronous and need not relate their
+phases. The block was closed with 27 ps of setup and 8 ps of hold
+uncertainty, and jitter at the pins must stay within that.
+
+The slices are gated at their clock roots by the block's own scheduler, so no
+clock enable is ever needed from outside and ``clk`` can run whenever the
+block is powered. The slice clocks stop while no work is waiting, and the idle
+power is given in the run records once it is measured.
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both may be
+asserted asynchronously, since each is synchronized inside by two flops. Their
+minimum lengths, what each clears and the state of the ports during a reset
+are given in INUYAMA-PCD interface, Resets. Both clocks must run while either
+reset is held, and the resets may be applied alone or together and released
+in any order.
+
+Ports and power
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - external delay (func)
+   * - ``sym_*``
+     - north, within the spine
+     - 355 ps in and out (adjacent modulator)
+   * - ``chl_*``
+     - north, within the spine
+     - 445 ps in and out (channel estimator across the die)
+   * - ``apb_*``
+     - north, within the spine
+     - 4.5 ns in and out
+   * - ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
+     - north
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in[47:0]``, ``scan_out[47:0]``
+     - north
+     -
+   * - ``sgn_*``
+     - south
+     - 445 ps in and out (DAC serializers)
+
+The block was timed with these delays outside its ports, so the chip's own
+paths to and from each port must fit within them. Exact pin positions and
+layers are those of the LEF.
+
+The standard cells and every SRAM share one supply pair, ``VDD`` and ``VSS``.
+The block's mesh is on M8 and M9 and is tied down to the slices' M6 power pins
+through M7 stubs. Its straps are the block's power pins, and the chip grid
+must connect to them. The block routes signals on M1 to M7 and power on M8
+and M9, so no chip wiring can cross it. The static drop inside the block is
+budgeted from its power pins (INUYAMA-PCD specification, Floorplan, Top), and
+the drop of the chip grid up to those pins comes on top of it.
+
+Test
+----
+
+The design has full scan with mux-D flops on 48 chains. Bits 8s+7..8s of
+``scan_in`` and ``scan_out`` belong to slice s and bits 47..32 to the top.
+Each chain lies in one clock domain, and both clocks shift at 10 ns. The
+only flops outside the chains are the reset synchronizers. ``scan_en``
+selects shift and also drives the SE pin of every clock gate. ``test_mode``
+bypasses the reset synchronizers and holds the slice gates open, so with it
+high the tester must drive both resets as synchronous inputs. Both must be
+tied to 0 in functional use. The SRAMs are not on the chains and have no
+built-in self-test.
+
+Rules for the chip
+------------------
+
+- The streams follow AXI4-Stream without ``tlast``, and every beat is a
+  complete vector or column (INUYAMA-PCD interface, Streams).
+- The host sends a vector only after the last beat of its channel set has
+  been accepted. A beat for a bank that earlier vectors still use waits for
+  them and holds the beats behind it, so a channel should be loaded into the
+  bank that is not in use (INUYAMA-PCD interface, Channel load).
+- ``sgn_tready`` may be held low for any time, and nothing is lost.
+- tau, beta and rho take effect only when ``COMMIT`` is written
+  (INUYAMA-PCD interface, Parameters).
+- No clock enable, clock gate control or power-down input is needed from
+  outside.
+- ``apb_clk`` is asynchronous to ``clk``, and ``STATUS`` lags the core by up
+  to three APB cycles.
