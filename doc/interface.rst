@@ -133,9 +133,9 @@ vector starts, so a stalled ``sgn_tready`` fills first the sign queue and then
 the symbol queue, and loses nothing.
 
 At full load, with both queues never empty and ``sgn_tready`` high, one sign
-vector leaves every 256 cycles with 8 lanes (512 with 4). The sign vector of
-a vector accepted into an idle design leaves within 700 cycles (1,300 with 4
-lanes).
+vector leaves every 512 cycles (256 in an eight-lane build). The sign vector
+of a vector accepted into an idle design leaves within 1,300 cycles (700 with
+8 lanes).
 
 Channel load
 ~~~~~~~~~~~~
@@ -192,9 +192,9 @@ erroneous read returns 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5043_0108
-     - [31:16] 0x5043, [15:8] revision 0x01, [7:0] LANES (0x04 with four
-       lanes)
+     - 0x5043_0104
+     - [31:16] 0x5043, [15:8] revision 0x01, [7:0] LANES (4; 0x08 in an
+       eight-lane build)
    * - 0x004
      - ``TAU``
      - RW
@@ -259,10 +259,12 @@ Resets
      - the staging registers, ``COMMIT``
      - everything in the core, including the active parameter set
 
-While ``rst_n`` is low or its synchronized copy still holds the core in reset,
-``sym_tready`` and ``chl_tready`` are low and ``sgn_tvalid`` is low. The
-readies rise between the third and the eighth cycle after ``rst_n`` rises. While the APB domain is in
-reset, ``apb_pready`` is low.
+The resets act through two-flop synchronizers, so a reset takes hold in the
+third cycle after its pin falls. From then until the core leaves reset,
+``sym_tready``, ``chl_tready`` and ``sgn_tvalid`` are low, and the readies
+rise between the third and the eighth cycle after ``rst_n`` rises. Likewise
+``apb_pready`` is low from the third ``apb_clk`` cycle after ``apb_rst_n``
+falls until the fourth after it rises.
 
 A reset of one domain alone leaves the other running. A core reset during a
 commit transfer leaves the active set at the reset values, and the transfer,

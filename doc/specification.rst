@@ -122,10 +122,13 @@ signs agree with the floating-point algorithm in 99.4% of the components.
 Schedule
 --------
 
-``LANES`` (8, or 4 after trial synthesis) sets how many complex multipliers a
-slice has. With 8 lanes a slice reads one channel column a cycle, so a pass
-over its 16 antennas takes a 16-cycle phase. With 4 lanes a column takes two
-cycles and a phase 32.
+``LANES`` sets how many complex multipliers a slice has. With 8 lanes a slice
+reads one channel column a cycle, so a pass over its 16 antennas takes a
+16-cycle phase. With 4 lanes a column takes two cycles and a phase 32. The
+design is built with 4 lanes, because the trial synthesis put the slice at
+40,700 cells with 4 lanes and 55,100 with 8, and 4 lies nearer the plan's
+27,000 (run records, Trial synthesis). The eight-lane build stays supported
+and tested.
 
 Two vectors are in flight, in contexts A and B. The scheduler runs a fixed,
 free-running sequence of slots, one phase each:
@@ -147,8 +150,8 @@ free-running sequence of slots, one phase each:
 A vector takes 32 slots from its first to its last. A context that is free at
 the start of its forward slot takes the next waiting vector, if the start
 rules of the interface description allow it. A context therefore finishes one
-vector in 512 cycles, and two contexts give one vector every 256 cycles (512
-with four lanes). Every vector takes the same number of cycles, so vectors
+vector in 1,024 cycles, and two contexts give one vector every 512 cycles
+(256 with eight lanes). Every vector takes the same number of cycles, so vectors
 leave in the order in which they were accepted.
 
 Slice pipeline
@@ -223,8 +226,8 @@ edge 44, while A's backward pass still reads operands up to edge 50, so each
 slice keeps one residual register for each context.
 
 Between a context's backward phase and its next forward phase, x[k] is written
-at edge 9 + k of the backward phase and read again 35 edges later, so no
-bypass is needed.
+at edge 9 + k of the backward phase and read again at edge 3 + k of the next
+forward phase, 26 edges later, so no bypass is needed.
 
 Units
 -----

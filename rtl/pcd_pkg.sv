@@ -1,7 +1,7 @@
 package pcd_pkg;
 
   // Sizing
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int COLUMN_CYCLES = 8 / LANES;
   localparam int PHASE_CYCLES = 16 * COLUMN_CYCLES;
 

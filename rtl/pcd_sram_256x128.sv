@@ -10,7 +10,9 @@ module pcd_sram_256x128 (
 
   // The macro is single-port, so each queue arbitrates its own port.
   always @(posedge clk) begin
-    assert (!(read && write));
+    if (read) begin
+      assert (!write);
+    end
   end
 
   fakeram_256x128 u_macro (

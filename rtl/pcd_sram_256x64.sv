@@ -11,7 +11,9 @@ module pcd_sram_256x64 (
   // The macro is single-port. The channel loader's interlock keeps reads and
   // writes of one bank apart, and this assertion checks it in every run.
   always @(posedge clk) begin
-    assert (!(read && write));
+    if (read) begin
+      assert (!write);
+    end
   end
 
   fakeram_256x64 u_macro (
