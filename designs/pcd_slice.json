@@ -40,6 +40,7 @@
       "rtl/pcd_parameter_transfer.sv",
       "rtl/pcd_apb_registers.sv",
       "rtl/pcd_top.sv",
+      "tb/pcd_tb_model.sv",
       "tb/pcd_tb.sv"
     ],
     "inc": [],
@@ -49,7 +50,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=queue_sets",
+      "+test=bank_swap",
+      "+test=load_race +seed=3",
+      "+test=mid_load",
+      "+test=registers",
+      "+test=extremes",
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=stalls +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

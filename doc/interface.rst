@@ -101,7 +101,8 @@ Streams
 
 The three streams follow AXI4-Stream: a beat transfers in a cycle in which
 both ``tvalid`` and ``tready`` are high. ``sym_tready`` and ``chl_tready`` come
-straight from flops, so they never depend on the same cycle's inputs. There is
+from flops, gated only by the core's reset register, so they never depend on
+the same cycle's inputs. There is
 no ``tlast``: every beat is a complete vector or column.
 
 Symbol vectors
@@ -260,11 +261,11 @@ Resets
      - everything in the core, including the active parameter set
 
 The resets act through two-flop synchronizers, so a reset takes hold in the
-third cycle after its pin falls. From then until the core leaves reset,
+third cycle of its clock after its pin falls. From then until the core leaves reset,
 ``sym_tready``, ``chl_tready`` and ``sgn_tvalid`` are low, and the readies
 rise between the third and the eighth cycle after ``rst_n`` rises. Likewise
-``apb_pready`` is low from the third ``apb_clk`` cycle after ``apb_rst_n``
-falls until the fourth after it rises.
+``apb_pready`` is low from then until the fourth ``apb_clk`` cycle after
+``apb_rst_n`` rises.
 
 A reset of one domain alone leaves the other running. A core reset during a
 commit transfer leaves the active set at the reset values, and the transfer,
@@ -356,7 +357,9 @@ that pass must be in the slice's residual register by edge 2 of the
 context's backward command (edge 34 of the forward one with 8 lanes, 66 with
 4), and ``sign_valid`` is high after edge 25 (41) of a
 last-iteration backward command. ``res_valid`` loads the residual register of
-``res_context``; the top sends it 7 cycles after ``psum_valid``.
+``res_context``. The top drives it in the sixth cycle after the cycle in which
+``psum_valid`` is high, so the slice's residual register takes it at the
+seventh edge after its partial-sum register.
 
 ``clk_en`` is high in the slice's register at least one cycle before any cycle
 in which its input registers take ``ctl_valid`` or ``ld_valid``, and stays high

@@ -307,6 +307,20 @@ Top (``pcd_top``)
      - the APB register file in the ``apb_clk`` domain and the handshake that
        moves a committed parameter set into the core domain.
 
+Every top output towards a slice (slot command, parameters, clock enable,
+residual and channel write) has one register for each slice, placed near that
+slice's hub end. The scheduler starts a vector only when the head of the
+symbol queue has been valid for a cycle and all four slices' clock enables are
+already high, so a slice's enable register is set at least one edge before its
+command register takes the first command. The clock enable stays high while a
+context is busy, while a vector is about to start, for 64 cycles after the
+last of these, and while the loader is about to write to that slice. The
+loader sends a beat to a slice only after that slice's enable has been
+requested for two cycles, which costs two cycles whenever consecutive beats
+go to different slices (64 beats of one set take about 72 cycles). The hub
+forms rho s for a new vector one component a cycle over 16 cycles, well
+before the vector's first residual.
+
 Library wrappers: ``pcd_sram_256x64`` and ``pcd_sram_256x128`` hold the
 macros and assert that a read and a write never meet in one cycle,
 ``pcd_clock_gate`` holds the ICG cell, ``pcd_synchronizer`` is the two-flop

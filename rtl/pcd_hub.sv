@@ -73,17 +73,10 @@ module pcd_hub
   logic signed [PRODUCT_BITS-1:0] symbol_operand;
   logic signed [PRODUCT_BITS-1:0] product;
 
-  // Component 0 is formed in the cycle of context_load and the other 15 in
-  // the cycles after it. The scheduler holds context_symbols and context_rho
+  // The components are selected in the 16 cycles after context_load and
+  // multiplied one cycle later, so the select and the multiply sit in
+  // separate stages. The scheduler holds context_symbols and context_rho
   // until its next start, at least one phase later, so they need no copy here.
-  assign product_write = context_load | sequence_running;
-  assign product_index = context_load ? '0 : sequence_index;
-  assign product_context = context_load ? context_load_id : sequence_context;
-  assign product_symbol = context_symbols[SYMBOL_BITS*product_index +: SYMBOL_BITS];
-  assign rho_operand = PRODUCT_BITS'(context_rho);
-  assign symbol_operand = PRODUCT_BITS'($signed(product_symbol));
-  assign product = rho_operand * symbol_operand;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       sequence_running <= 1'b0;
@@ -91,7 +84,7 @@ module pcd_hub
       sequence_context <= 1'b0;
     end else if (context_load) begin
       sequence_running <= 1'b1;
-      sequence_index <= INDEX_BITS'(1);
+      sequence_index <= '0;
       sequence_context <= context_load_id;
     end else if (sequence_running) begin
       sequence_index <= sequence_index + 1'b1;
@@ -100,6 +93,26 @@ module pcd_hub
       end
     end
   end
+
+  // Selected component
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_write <= 1'b0;
+    end else begin
+      product_write <= sequence_running;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_index <= sequence_index;
+    product_context <= sequence_context;
+    product_symbol <= context_symbols[SYMBOL_BITS*sequence_index +: SYMBOL_BITS];
+  end
+
+  // Product and store
+  assign rho_operand = PRODUCT_BITS'(context_rho);
+  assign symbol_operand = PRODUCT_BITS'($signed(product_symbol));
+  assign product = rho_operand * symbol_operand;
 
   always_ff @(posedge clk) begin
     if (product_write) begin

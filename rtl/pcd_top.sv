@@ -35,7 +35,7 @@ module pcd_top (
 
   // Core reset
   logic core_reset_n_synchronized;
-  logic reset;
+  logic core_reset;
 
   pcd_reset_synchronizer u_core_reset_synchronizer (
     .clk         (clk),
@@ -45,7 +45,27 @@ module pcd_top (
   );
 
   always_ff @(posedge clk) begin
-    reset <= ~core_reset_n_synchronized;
+    core_reset <= ~core_reset_n_synchronized;
+  end
+
+  // Reset fan-out, one register for each unit and each slice. They are kept
+  // apart in synthesis so that each can be placed beside the logic it resets.
+  (* keep *) logic reset_symbol_queue;
+  (* keep *) logic reset_loader;
+  (* keep *) logic reset_scheduler;
+  (* keep *) logic reset_hub;
+  (* keep *) logic reset_sign_queue;
+  (* keep *) logic reset_transfer;
+  (* keep *) logic [SLICES-1:0] slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    reset_symbol_queue <= core_reset;
+    reset_loader <= core_reset;
+    reset_scheduler <= core_reset;
+    reset_hub <= core_reset;
+    reset_sign_queue <= core_reset;
+    reset_transfer <= core_reset;
+    slice_rst_n <= {SLICES{~core_reset}};
   end
 
   // APB reset
@@ -72,12 +92,14 @@ module pcd_top (
   logic vector_accept;
   logic vector_accept_bank;
   logic symbol_queue_empty;
+  logic queue_ready;
+  logic sign_queue_valid;
 
   pcd_symbol_queue u_symbol_queue (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (reset_symbol_queue),
     .sym_tvalid   (sym_tvalid),
-    .sym_tready   (sym_tready),
+    .sym_tready   (queue_ready),
     .sym_tdata    (sym_tdata),
     .sym_tuser    (sym_tuser),
     .head_valid   (head_valid),
@@ -106,7 +128,7 @@ module pcd_top (
 
   pcd_channel_loader u_channel_loader (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_loader),
     .chl_tvalid         (chl_tvalid),
     .chl_tready         (loader_ready),
     .chl_tdata          (chl_tdata),
@@ -126,9 +148,12 @@ module pcd_top (
     .slice_load_soon    (slice_load_soon)
   );
 
-  // The loader's ready flop still holds its old value in the first cycle of a
-  // reset, so it is masked here to keep the port closed for the whole reset.
-  assign chl_tready = loader_ready & ~reset;
+  // Stream handshakes are masked with the first reset register as well as
+  // each unit's own, so the ports close in the cycle after the synchronizer
+  // and stay closed until every unit has left reset.
+  assign sym_tready = queue_ready & ~core_reset;
+  assign chl_tready = loader_ready & ~reset_loader & ~core_reset;
+  assign sgn_tvalid = sign_queue_valid & ~core_reset;
 
   // Scheduler
   logic sent;
@@ -156,7 +181,7 @@ module pcd_top (
 
   pcd_scheduler u_scheduler (
     .clk                (clk),
-    .reset              (reset),
+    .reset              (reset_scheduler),
     .head_valid         (head_valid),
     .head_symbols       (head_symbols),
     .head_bank          (head_bank),
@@ -205,7 +230,7 @@ module pcd_top (
 
   pcd_hub u_hub (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_hub),
     .psum_valid        (psum_valid),
     .psum_data         (psum_data),
     .sign_valid        (sign_valid),
@@ -229,10 +254,10 @@ module pcd_top (
 
   pcd_sign_queue u_sign_queue (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_sign_queue),
     .write_valid (sign_write_valid),
     .write_data  (sign_write_data),
-    .sgn_tvalid  (sgn_tvalid),
+    .sgn_tvalid  (sign_queue_valid),
     .sgn_tready  (sgn_tready),
     .sgn_tdata   (sgn_tdata),
     .sent        (sent),
@@ -280,7 +305,7 @@ module pcd_top (
     .staged_rho     (staged_rho),
     .commit_pending (commit_pending),
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_transfer),
     .core_ready     (core_ready),
     .active_tau     (active_tau),
     .active_beta    (active_beta),
@@ -288,13 +313,10 @@ module pcd_top (
   );
 
   // Slices
-  logic slice_rst_n;
-
-  assign slice_rst_n = ~reset;
 
   pcd_slice u_slice0 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[0]),
     .clk_en      (clk_en[0]),
     .psum_valid  (psum_valid[0]),
     .psum_data   (psum_data[0]),
@@ -324,7 +346,7 @@ module pcd_top (
 
   pcd_slice u_slice1 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[1]),
     .clk_en      (clk_en[1]),
     .psum_valid  (psum_valid[1]),
     .psum_data   (psum_data[1]),
@@ -354,7 +376,7 @@ module pcd_top (
 
   pcd_slice u_slice2 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[2]),
     .clk_en      (clk_en[2]),
     .psum_valid  (psum_valid[2]),
     .psum_data   (psum_data[2]),
@@ -384,7 +406,7 @@ module pcd_top (
 
   pcd_slice u_slice3 (
     .clk         (clk),
-    .rst_n       (slice_rst_n),
+    .rst_n       (slice_rst_n[3]),
     .clk_en      (clk_en[3]),
     .psum_valid  (psum_valid[3]),
     .psum_data   (psum_data[3]),

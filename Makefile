@@ -1,0 +1,176 @@
+# INUYAMA-PCD implementation flow: Yosys and OpenROAD, one script a stage
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+BUILD := build/flow
+SLICE := $(BUILD)/pcd_slice
+TOP := $(BUILD)/pcd_top
+
+SLICE_RTL := rtl/pcd_pkg.sv rtl/pcd_clock_gate.sv rtl/pcd_sram_256x64.sv \
+  rtl/pcd_slice_control.sv rtl/pcd_channel_store.sv rtl/pcd_complex_multiplier.sv \
+  rtl/pcd_lane_array.sv rtl/pcd_adder_tree.sv rtl/pcd_step_unit.sv \
+  rtl/pcd_antenna_state.sv rtl/pcd_slice.sv
+# The top reads the slice's RTL too, for its ports, and keeps it a black box.
+TOP_RTL := $(SLICE_RTL) rtl/pcd_sram_256x128.sv rtl/pcd_synchronizer.sv \
+  rtl/pcd_reset_synchronizer.sv rtl/pcd_symbol_queue.sv rtl/pcd_sign_queue.sv \
+  rtl/pcd_scheduler.sv rtl/pcd_hub.sv rtl/pcd_channel_loader.sv \
+  rtl/pcd_apb_registers.sv rtl/pcd_parameter_transfer.sv rtl/pcd_top.sv
+
+SYNTH_SCRIPTS := flow/synth.tcl flow/fold_reset.v flow/abc_delay.script
+OR_SETUP := flow/setup.tcl
+SLICE_SDC := constraints/pcd_slice_flow.sdc constraints/pcd_slice_clock.sdc constraints/pcd_slice_ports.sdc
+TOP_SDC := constraints/pcd_top_flow.sdc constraints/pcd_top_clock.sdc constraints/pcd_top_ports.sdc
+SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib
+
+.PHONY: all synth slice-place slice-abstract top-place ci-place ci-place-fault early \
+  check-floorplan check-floorplan-fault size clean-flow FORCE
+
+all: top-place
+
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates.
+# STAGE.sha holds a hash over its inputs' contents and names and is rewritten
+# only when that hash changes. Each stage depends on its stamp alone, and the
+# stamp's rule lists the stage's inputs, so make builds them first.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Stage runner: LEVEL, stage name and command; the log lands beside the checkpoint.
+define run_stage
+	@echo "[$(1)] $(2)"
+	@start=$$(date +%s); \
+	  if ! LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) $(3) > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	    tail -30 $(BUILD)/$(1)/$(2).log; echo "[$(1)] $(2) failed, see $(BUILD)/$(1)/$(2).log"; exit 1; \
+	  fi; \
+	  echo "[$(1)] $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+synth: $(SLICE)/synth.v $(TOP)/synth.v
+
+$(SLICE)/synth.sha: $(SLICE_RTL) $(SYNTH_SCRIPTS) FORCE
+	$(stamp)
+$(SLICE)/synth.v: $(SLICE)/synth.sha
+	$(call run_stage,pcd_slice,synth,RTL_FILES="$(SLICE_RTL)" $(YOSYS) -c flow/synth.tcl)
+
+$(TOP)/synth.sha: $(TOP_RTL) $(SYNTH_SCRIPTS) FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.sha
+	$(call run_stage,pcd_top,synth,RTL_FILES="$(TOP_RTL)" $(YOSYS) -c flow/synth.tcl)
+
+$(BUILD)/%/synchronizers.txt $(BUILD)/%/reset_synchronizers.txt: $(BUILD)/%/synth.v ;
+
+# Physical stages of one level: floorplan, scan, power grid, global and
+# detailed placement. $(1) is the level, $(2) its floorplan and grid suffix,
+# $(3) its constraints and $(4) what every stage of it also reads.
+define level_stages
+$(BUILD)/$(1)/floorplan.sha: $(BUILD)/$(1)/synth.v flow/floorplan_$(2).tcl $(OR_SETUP) $(4) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.sha
+	$$(call run_stage,$(1),floorplan,$(OPENROAD) flow/floorplan_$(2).tcl)
+
+$(BUILD)/$(1)/scan.sha: $(BUILD)/$(1)/floorplan.odb $(BUILD)/$(1)/reset_synchronizers.txt flow/scan.tcl $(OR_SETUP) $(4) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.sha
+	$$(call run_stage,$(1),scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/$(1)/pdn.sha: $(BUILD)/$(1)/scan.odb flow/pdn_$(2).tcl $(OR_SETUP) $(4) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/pdn.sha
+	$$(call run_stage,$(1),pdn,$(OPENROAD) flow/pdn_$(2).tcl)
+
+$(BUILD)/$(1)/global_place.sha: $(BUILD)/$(1)/pdn.odb $(BUILD)/$(1)/synchronizers.txt flow/global_place.tcl flow/scan_stitch.tcl $(OR_SETUP) $(3) $(4) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/global_place.odb: $(BUILD)/$(1)/global_place.sha
+	$$(call run_stage,$(1),global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/global_place.odb flow/detail_place.tcl $(OR_SETUP) $(3) $(4) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
+	$$(call run_stage,$(1),detail_place,$(OPENROAD) flow/detail_place.tcl)
+endef
+$(eval $(call level_stages,pcd_slice,slice,$(SLICE_SDC),))
+$(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
+
+slice-place: $(SLICE)/place.odb
+
+# Slice views for the top, one corner per session
+slice-abstract: $(SLICE_VIEWS)
+$(SLICE)/abstract.sha: $(SLICE)/place.odb flow/abstract.tcl $(OR_SETUP) $(SLICE_SDC) FORCE
+	$(stamp)
+$(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib $(SLICE)/pcd_slice_typical.lib &: $(SLICE)/abstract.sha
+	$(call run_stage,pcd_slice,abstract_slow,CORNERS=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,pcd_slice,abstract_fast,CORNERS=fast $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,pcd_slice,abstract_typical,CORNERS=typical $(OPENROAD) flow/abstract.tcl)
+
+top-place: $(TOP)/place.odb
+
+# CI: the slice through global placement, held to its constraints, macros and supplies
+ci-place: $(SLICE)/global_place.odb
+	$(call run_stage,pcd_slice,ci_check,$(OPENROAD) flow/ci_check.tcl)
+	@grep "CI PASS" $(SLICE)/ci_check.log
+
+# The gate must fail on constraints that name a missing port.
+ci-place-fault: $(SLICE)/global_place.odb tests/cases/slice_unmatched.sdc
+	@mkdir -p $(BUILD)/cases
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_SDC=tests/cases/slice_unmatched.sdc \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_unmatched.log 2>&1; then \
+	  echo "ci_check passed constraints that match nothing"; exit 1; fi
+	@grep "CI FAIL constraint" $(BUILD)/cases/ci_unmatched.log
+
+# Early sign-off of both levels' constraints
+early: $(SLICE)/global_place.odb $(TOP)/synth.v
+	$(SIGNOFF) run -j 4 signoff/pcd_slice.toml --early $(SLICE)/global_place.odb --out build/signoff/pcd_slice.early
+	$(SIGNOFF) run -j 4 signoff/pcd_top.toml --early $(TOP)/synth.v --out build/signoff/pcd_top.early
+
+# Floorplan and scan targets of the placed levels; CI may name the slice alone.
+LEVELS ?= pcd_slice pcd_top
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	@for level in $(LEVELS); do \
+	  if ! LEVEL=$$level OUT_DIR=$(BUILD)/$$level CHECK_DB=$(BUILD)/$$level/place.odb \
+	      $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$$level/check_floorplan.log 2>&1; then \
+	    grep "FLOORPLAN\|Error" $(BUILD)/$$level/check_floorplan.log; exit 1; fi; \
+	  grep "FLOORPLAN" $(BUILD)/$$level/check_floorplan.log; \
+	done
+
+# The check must fail on a slice whose macros and pins were moved off plan.
+check-floorplan-fault: $(SLICE)/place.odb tests/cases/slice_off_plan.tcl
+	@mkdir -p $(BUILD)/cases
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_IN=$(SLICE)/place.odb CASE_OUT=$(BUILD)/cases/slice_off_plan.odb \
+	  $(OPENROAD) tests/cases/slice_off_plan.tcl > $(BUILD)/cases/slice_off_plan.log 2>&1
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CHECK_DB=$(BUILD)/cases/slice_off_plan.odb \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/cases/check_off_plan.log 2>&1; then \
+	  echo "check_floorplan passed a slice that is off plan"; exit 1; fi
+	@grep "FLOORPLAN FAIL" $(BUILD)/cases/check_off_plan.log
+
+# Cell counts at 8 and 4 lanes, each from a copy of the RTL in build/ with
+# the package's LANES set
+size:
+	@for lanes in 8 4; do \
+	  copy=$(BUILD)/lanes$$lanes; \
+	  mkdir -p $$copy/rtl $$copy/pcd_slice $$copy/pcd_top; \
+	  cp rtl/*.sv $$copy/rtl/; \
+	  sed -i -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $$lanes;/" $$copy/rtl/pcd_pkg.sv; \
+	  grep -q "LANES = $$lanes;" $$copy/rtl/pcd_pkg.sv || exit 1; \
+	  LEVEL=pcd_slice OUT_DIR=$$copy/pcd_slice RTL_FILES="$(addprefix $$copy/,$(SLICE_RTL))" \
+	    $(YOSYS) -c flow/synth.tcl > $$copy/pcd_slice/synth.log 2>&1 || exit 1; \
+	  LEVEL=pcd_top OUT_DIR=$$copy/pcd_top RTL_FILES="$(addprefix $$copy/,$(TOP_RTL))" \
+	    $(YOSYS) -c flow/synth.tcl > $$copy/pcd_top/synth.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) flow/cell_count.py $(foreach lanes,8 4,$(foreach level,pcd_slice pcd_top,$(BUILD)/lanes$(lanes)/$(level)/synth_stat.txt)) \
+	  | tee $(BUILD)/size.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

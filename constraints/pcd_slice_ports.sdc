@@ -1,0 +1,23 @@
+# Port drive and load
+# The abstract is written without a driver on clk, because write_timing_model
+# would add that driver's delay to every arc of the view.
+set data_inputs [get_ports {rst_n clk_en res_* ctl_* cfg_* ld_* scan_in*}]
+set test_inputs [get_ports {scan_en test_mode}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
+if {![info exists ::pcd_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+
+# Port budgets
+# Of the 888 ps cycle, an input gives 550 ps to the top (its port register
+# and the spine wire) and keeps 311 ps for the slice's input buffer, wire and
+# first register. An output keeps 361 ps for the slice's register and wire to
+# its pin and gives 500 ps to the top's wire and register.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 550 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

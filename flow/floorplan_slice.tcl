@@ -1,0 +1,129 @@
+# Slice floorplan: outline, channel SRAMs, port edge and taps
+source [file dirname [info script]]/setup.tcl
+read_physical
+read_verilog $out/synth.v
+link_design pcd_slice
+apply_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set site_width 0.054
+set row_height 0.270
+
+# Outline from the synthesized area
+# The scan stage grows every flop to its SDFH twin, so that growth is counted
+# before the core is sized. Utilization counts cells and macros over the core.
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQNx* [$master getName]]} {
+    incr flops
+  }
+}
+set db [ord::get_db]
+set flop_growth [expr {([[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_L] getWidth]) * $row_height / $dbu}]
+set scan_area [expr {$flops * $flop_growth}]
+set utilization 0.54
+set aspect 1.3
+set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set margin 0.54
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
+  $cell_area $scan_area $flops $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Channel SRAMs
+# Two columns at the west edge, lo halves west and hi halves east, bank 0
+# north of bank 1, all MY so that their pins face east. The columns stand at
+# the north edge and leave the south-west corner to the adder tree.
+set channel 10.0
+set rams [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [$inst getName] : [continue]}
+}]]
+if {[llength $rams] != 4} {
+  error "floorplan: expected four fakeram_256x64, found [llength $rams]"
+}
+proc ram_place {name} {
+  # Bank and half from the wrapper's instance name
+  if {![regexp {bank_?([01]).*(lo|hi)} $name -> bank half] &&
+      ![regexp {(lo|hi).*bank_?([01])} $name -> half bank]} {
+    error "floorplan: no bank and half in the SRAM name $name"
+  }
+  return [list $bank $half]
+}
+set ram_master [[$block findInst [lindex $rams 0]] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
+set top_edge [expr {$margin + $core_height}]
+foreach name $rams {
+  lassign [ram_place $name] bank half
+  set x [expr {$margin + ($half eq "lo" ? 0 : $ram_width + $channel)}]
+  set y [expr {$top_edge - ($bank + 1) * $ram_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+}
+
+# Port edge
+# Every pin is on the east edge in one order from the south (hub) end, so a
+# pin keeps its distance from the die centre in all four orientations. Each
+# user's residual and partial sum sit together, next to the hub.
+set hub_pins [list clk res_valid res_context psum_valid]
+for {set user 0} {$user < 8} {incr user} {
+  for {set bit 0} {$bit < 24} {incr bit} { lappend hub_pins "res_data\[[expr {24 * $user + $bit}]\]" }
+  for {set bit 0} {$bit < 40} {incr bit} { lappend hub_pins "psum_data\[[expr {40 * $user + $bit}]\]" }
+}
+set load_pins [list ld_valid ld_bank]
+for {set bit 0} {$bit < 8} {incr bit} { lappend load_pins "ld_addr\[$bit\]" }
+for {set bit 0} {$bit < 128} {incr bit} { lappend load_pins "ld_data\[$bit\]" }
+set sign_pins [list sign_valid]
+for {set bit 0} {$bit < 32} {incr bit} { lappend sign_pins "sign_data\[$bit\]" }
+set command_pins [list rst_n clk_en ctl_valid ctl_context ctl_pass ctl_first ctl_last ctl_bank]
+for {set bit 0} {$bit < 4} {incr bit} { lappend command_pins "ctl_set\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend command_pins "cfg_tau\[$bit\]" }
+for {set bit 0} {$bit < 8} {incr bit} { lappend command_pins "cfg_beta\[$bit\]" }
+set test_pins [list scan_en test_mode]
+for {set bit 0} {$bit < 8} {incr bit} { lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]" }
+set pin_order [concat $hub_pins $load_pins $sign_pins $command_pins $test_pins]
+
+set ports [lsort [lmap bterm [$block getBTerms] {
+  expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]]
+if {[lsort $pin_order] ne $ports} {
+  error "floorplan: the pin order and the ports differ"
+}
+
+# Alternate M4 and M6 at an even pitch, leaving 2 um at each corner.
+set corner 2.0
+set pitch [expr {($die_height - 2 * $corner) / ([llength $pin_order] - 1)}]
+set pin_sizes {M4 {0.4 0.024} M6 {0.4 0.032}}
+set index 0
+foreach pin $pin_order {
+  set layer [expr {$index % 2 ? "M6" : "M4"}]
+  set y [expr {$corner + $index * $pitch}]
+  place_pin -pin_name $pin -layer $layer -location [list $die_width $y] \
+    -pin_size [dict get $pin_sizes $layer] -force_to_die_boundary -placed_status
+  incr index
+}
+puts [format "floorplan: %d pins at %.3f um on the east edge" [llength $pin_order] $pitch]
+
+# Taps and keep-outs
+# The row halo keeps cells 1 um from each macro and leaves the 10 um channel
+# between the columns about 8 um of rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+write_db $out/floorplan.odb

@@ -1,0 +1,134 @@
+# Top floorplan: four slices around the spine, queue SRAMs, stream pins
+source [file dirname [info script]]/setup.tcl
+read_physical
+read_verilog $out/synth.v
+link_design pcd_top
+apply_dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set site_width 0.054
+set row_height 0.270
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Outline from the slice
+# The slices fill the corners, and their port edges face a 40 um spine. The
+# channel between the north and south slices is 10 um.
+set slice_master [$db findMaster pcd_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+set spine 40.0
+set channel 10.0
+set margin 0.54
+set core_width [snap [expr {2 * $slice_width + $spine}] $site_width]
+set core_height [snap [expr {2 * $slice_height + $channel}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: slice %.3f x %.3f um, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $slice_width $slice_height $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Slices
+# Mirroring keeps each slice's hub end on the die's horizontal centre line
+# and its port edge on the spine.
+set west $margin
+set east [expr {$margin + $core_width - $slice_width}]
+set south $margin
+set north [expr {$margin + $core_height - $slice_height}]
+set slice_places [dict create \
+  u_slice0 [list $west $north R0] \
+  u_slice1 [list $east $north MY] \
+  u_slice2 [list $west $south MX] \
+  u_slice3 [list $east $south R180]]
+set slices [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "pcd_slice" ? [$inst getName] : [continue]}
+}]]
+if {$slices ne [lsort [dict keys $slice_places]]} {
+  error "floorplan: the slices are '$slices'"
+}
+dict for {name place} $slice_places {
+  lassign $place x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Queue SRAMs
+# Both stand in the middle of the spine, the symbol queue north of the hub
+# and the sign queue south of it, 20 um from the centre line.
+set spine_west [expr {$margin + $slice_width}]
+set spine_east [expr {$spine_west + $spine}]
+set centre_y [expr {$die_height / 2}]
+set hub_half 20.0
+set queue_places {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set name [$inst getName]
+  set ram_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set ram_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [snap [expr {$spine_west + ($spine - $ram_width) / 2}] $site_width]
+  if {[string match *symbol* $name]} {
+    set y [snap [expr {$centre_y + $hub_half}] $row_height]
+  } elseif {[string match *sign* $name]} {
+    set y [snap [expr {$centre_y - $hub_half - $ram_height}] $row_height]
+  } else {
+    error "floorplan: no queue for the SRAM $name"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  lappend queue_places $name
+}
+if {[llength $queue_places] != 2} {
+  error "floorplan: expected two fakeram_256x128, found [llength $queue_places]"
+}
+
+# Pins
+# Streams, APB, clocks and test enter on the north edge within the spine, and
+# the signs leave on the south edge. M5 and M7 alternate.
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+set north_pins [concat [bus sym_tdata 128] [bus sym_tuser 5] sym_tvalid sym_tready \
+  apb_clk apb_rst_n [bus apb_paddr 12] apb_psel apb_penable apb_pwrite \
+  [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr \
+  rst_n clk scan_en test_mode [bus scan_in 48] [bus scan_out 48] \
+  chl_tvalid chl_tready [bus chl_tuser 11] [bus chl_tdata 128]]
+set south_pins [concat sgn_tvalid sgn_tready [bus sgn_tdata 128]]
+
+set ports [lsort [lmap bterm [$block getBTerms] {
+  expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]]
+if {[lsort [concat $north_pins $south_pins]] ne $ports} {
+  error "floorplan: the pin order and the ports differ"
+}
+
+set pin_sizes {M5 {0.024 0.4} M7 {0.032 0.4}}
+proc place_edge {pins y} {
+  global spine_west spine_east pin_sizes
+  set start [expr {$spine_west + 1.0}]
+  set pitch [expr {($spine_east - $spine_west - 2.0) / ([llength $pins] - 1)}]
+  set index 0
+  foreach pin $pins {
+    set layer [expr {$index % 2 ? "M7" : "M5"}]
+    place_pin -pin_name $pin -layer $layer -location [list [expr {$start + $index * $pitch}] $y] \
+      -pin_size [dict get $pin_sizes $layer] -force_to_die_boundary -placed_status
+    incr index
+  }
+  return $pitch
+}
+set north_pitch [place_edge $north_pins $die_height]
+set south_pitch [place_edge $south_pins 0]
+puts [format "floorplan: %d pins north at %.3f um, %d south at %.3f um" \
+  [llength $north_pins] $north_pitch [llength $south_pins] $south_pitch]
+
+# Taps and keep-outs
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+write_db $out/floorplan.odb

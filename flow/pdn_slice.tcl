@@ -1,0 +1,29 @@
+# Slice power grid: M1/M2 rails, M5 and M6 straps, M6 pins for the top
+source [file dirname [info script]]/setup.tcl
+load_checkpoint scan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+# The M6 straps are the slice's supply pins, which the top reaches through
+# M7 stubs. The M5 straps also cross the SRAMs and land on their M4 rails.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Channel SRAMs
+define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
+  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+write_db $out/pdn.odb

@@ -1,0 +1,105 @@
+# Libraries, corners and parasitics shared by every OpenROAD stage
+set_thread_count 8
+
+set level $::env(LEVEL)
+set out $::env(OUT_DIR)
+set flow_dir [file dirname [info script]]
+set constraints_dir [file normalize $flow_dir/../constraints]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+set slice_dir [file dirname $out]/pcd_slice
+set vts {L R SL}
+
+# Corners
+# CORNERS names the corners of the session: slow and fast for the stages,
+# and a single one when a timing view is written.
+set corner_names [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+set corner_codes {slow SS fast FF typical TT}
+source $platform/liberty_suppressions.tcl
+suppress_message PPL 70
+# The kit's FF and SS views of RVT XOR cells differ in their arcs.
+suppress_message STA 1111
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  set code [dict get $corner_codes $corner]
+  foreach vt $vts {
+    foreach name [list AO_${vt}VT_${code}_nldm_211120.lib.gz INVBUF_${vt}VT_${code}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${code}_nldm_211120.lib.gz SIMPLE_${vt}VT_${code}_nldm_211120.lib.gz \
+                    SEQ_${vt}VT_${code}_nldm_220123.lib] {
+      read_liberty -corner $corner $nldm/asap7sc7p5t_$name
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128} {
+    read_liberty -corner $corner $nldm/$macro.lib
+  }
+  if {$level eq "pcd_top"} {
+    read_liberty -corner $corner $slice_dir/pcd_slice_$corner.lib
+  }
+}
+
+# Physical views
+proc read_physical {} {
+  global platform vts level slice_dir
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vts {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+  if {$level eq "pcd_top"} {
+    read_lef $slice_dir/pcd_slice.lef
+  }
+}
+
+# Cells the stages never add
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+proc apply_dont_use {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Wire parasitics and routing layers
+proc set_parasitics {} {
+  global platform level
+  source $platform/setRC.tcl
+  # The platform estimates clock wires at 51 ohm/um, far above the 19 ohm/um
+  # of M5, on which the tree will be routed.
+  set_wire_rc -clock -layer M5
+  if {$level eq "pcd_slice"} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+  } else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  }
+}
+
+proc load_checkpoint {name} {
+  global out
+  read_db $out/$name.odb
+  apply_dont_use
+  set_parasitics
+}
+
+proc read_flow_constraints {} {
+  global constraints_dir level
+  read_sdc $constraints_dir/${level}_flow.sdc
+}
+
+# Timing summary of a stage
+proc report_stage {stage} {
+  global out
+  set file $out/$stage.timing.rpt
+  report_tns > $file
+  report_wns >> $file
+  report_worst_slack -max >> $file
+  report_worst_slack -min >> $file
+  report_checks -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $file
+  report_checks -path_delay min -digits 1 >> $file
+  report_design_area >> $file
+  puts "$stage:"
+  report_wns
+  report_tns
+  report_worst_slack -min
+}

@@ -1,0 +1,24 @@
+# Bad input for check_floorplan: a placed slice with one SRAM turned back to
+# R0 and the clock pin moved to the west edge
+read_db $::env(CASE_IN)
+set block [ord::get_db_block]
+
+set ram [lindex [lmap inst [$block getInsts] {
+  expr {[string match *bank0_lo* [$inst getName]] && [[$inst getMaster] isBlock] ? $inst : [continue]}
+}] 0]
+$ram setPlacementStatus PLACED
+$ram setOrient R0
+$ram setPlacementStatus LOCKED
+
+set bterm [$block findBTerm clk]
+set pin [lindex [$bterm getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set y0 [$box yMin]
+set y1 [$box yMax]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin $layer 0 $y0 400 $y1
+$pin setPlacementStatus PLACED
+
+write_db $::env(CASE_OUT)
