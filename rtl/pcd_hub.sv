@@ -69,14 +69,16 @@ module pcd_hub
   logic [INDEX_BITS-1:0] product_index;
   logic product_context;
   logic [SYMBOL_BITS-1:0] product_symbol;
+  logic [RHO_BITS-1:0] product_rho;
   logic signed [PRODUCT_BITS-1:0] rho_operand;
   logic signed [PRODUCT_BITS-1:0] symbol_operand;
   logic signed [PRODUCT_BITS-1:0] product;
 
-  // The components are selected in the 16 cycles after context_load and
-  // multiplied one cycle later, so the select and the multiply sit in
-  // separate stages. The scheduler holds context_symbols and context_rho
-  // until its next start, at least one phase later, so they need no copy here.
+  // Component 0 is selected in the cycle of context_load and the other 15 in
+  // the cycles after it, and each is multiplied one cycle after its select,
+  // so the select and the multiply sit in separate stages. The scheduler
+  // holds context_symbols and context_rho until its next start, at least one
+  // phase later, so they need no copy here.
   always_ff @(posedge clk) begin
     if (reset) begin
       sequence_running <= 1'b0;
@@ -84,7 +86,7 @@ module pcd_hub
       sequence_context <= 1'b0;
     end else if (context_load) begin
       sequence_running <= 1'b1;
-      sequence_index <= '0;
+      sequence_index <= INDEX_BITS'(1);
       sequence_context <= context_load_id;
     end else if (sequence_running) begin
       sequence_index <= sequence_index + 1'b1;
@@ -95,22 +97,27 @@ module pcd_hub
   end
 
   // Selected component
+  logic [INDEX_BITS-1:0] select_index;
+
+  assign select_index = context_load ? '0 : sequence_index;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       product_write <= 1'b0;
     end else begin
-      product_write <= sequence_running;
+      product_write <= context_load | sequence_running;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_index <= sequence_index;
-    product_context <= sequence_context;
-    product_symbol <= context_symbols[SYMBOL_BITS*sequence_index +: SYMBOL_BITS];
+    product_index <= select_index;
+    product_context <= context_load ? context_load_id : sequence_context;
+    product_symbol <= context_symbols[SYMBOL_BITS*select_index +: SYMBOL_BITS];
+    product_rho <= context_rho;
   end
 
   // Product and store
-  assign rho_operand = PRODUCT_BITS'(context_rho);
+  assign rho_operand = PRODUCT_BITS'(product_rho);
   assign symbol_operand = PRODUCT_BITS'($signed(product_symbol));
   assign product = rho_operand * symbol_operand;
 
