@@ -30,7 +30,8 @@ TOP_SDC := constraints/pcd_top_flow.sdc constraints/pcd_top_clock.sdc constraint
 SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib
 
 .PHONY: all synth slice-place slice-abstract top-place ci-place ci-place-fault early \
-  check-floorplan check-floorplan-fault size clean-flow FORCE
+  check-floorplan check-floorplan-fault size clean-flow FORCE \
+  ci model-check sim-check signoff-function
 
 all: top-place
 
@@ -169,6 +170,32 @@ size:
 	done
 	$(PYTHON) flow/cell_count.py $(foreach lanes,8 4,$(foreach level,pcd_slice pcd_top,$(BUILD)/lanes$(lanes)/$(level)/synth_stat.txt)) \
 	  | tee $(BUILD)/size.txt
+
+# Reference model: hand-computed values, the float check and its self-test,
+# and the committed case files against the generator
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_float.py
+	@if $(PYTHON) model/check_float.py --drop-rounding > build/model_drop_rounding.log 2>&1; then \
+	  echo "the float check passed a model without rounding"; exit 1; fi
+	$(PYTHON) model/make_cases.py --check
+
+# Own simulations: four-state reset check, hub round trip, eight-lane build
+sim-check:
+	tests/xcheck/run.sh
+	@if tests/xcheck/run.sh --no-reset > build/xcheck_no_reset.log 2>&1; then \
+	  echo "the four-state check passed a design without reset"; exit 1; fi
+	tests/roundtrip/run.sh
+	tests/lanes4/run.sh 8
+
+# Sign-off of the RTL and the bench at both levels
+signoff-function:
+	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,mutants --out build/signoff/pcd_slice.function
+	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,mutants --out build/signoff/pcd_top.function
+
+# Continuous integration
+ci: model-check sim-check signoff-function ci-place ci-place-fault early check-floorplan-fault
+	$(MAKE) check-floorplan LEVELS=pcd_slice
 
 clean-flow:
 	rm -rf $(BUILD)

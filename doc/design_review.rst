@@ -7,7 +7,8 @@ reported only faults that they could show. Rows R1 to R11 are those findings,
 rows C1 to C3 come from a later reading of the plan's stream and register
 rules, and the plan was fixed for every row. The last column names the bench
 run (``+test=NAME`` of the top-level testbench) or the check that covers the
-fix, and says planned where that run has not been made yet.
+fix, with the result of its last run, or says planned where that run has
+not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ fix, and says planned where that run has not been made yet.
        one that ``res_context`` names, and a corrected budget of 19 edges
        (INUYAMA-PCD specification, Round trip).
      - Bench run ``workload`` with both contexts busy, bit-exact against the
-       reference model (planned)
+       reference model (passes)
    * - R2
      - Vectors naming set 3 and set 7 arrived back to back while both
        contexts were busy. The queue word was full with 8 x 16 bits of
@@ -37,7 +38,7 @@ fix, and says planned where that run has not been made yet.
      - Symbols are 7-bit components, and a queue word holds their 112 bits
        and the 5-bit ``sym_tuser`` (INUYAMA-PCD specification, Number formats
        and Units).
-     - ``queue_sets`` (planned)
+     - ``queue_sets`` (passes)
    * - R3
      - A bank swap written over APB while k vectors of the old channel were
        queued gave all k the new channel. With the queue empty the write was
@@ -46,7 +47,7 @@ fix, and says planned where that run has not been made yet.
      - Each vector names its bank in ``sym_tuser`` and each beat in
        ``chl_tuser``, and a beat waits for the earlier vectors on its bank
        (INUYAMA-PCD interface, Channel load, rule L1).
-     - ``bank_swap`` (planned)
+     - ``bank_swap`` (passes)
    * - R4
      - A beat for bank 1 was accepted in the same cycle as the first vector
        naming bank 1, and the vector started within the 3-cycle loader
@@ -57,7 +58,8 @@ fix, and says planned where that run has not been made yet.
        beat accepted in the same cycle counts as earlier (INUYAMA-PCD
        interface, Channel load, rule L2).
      - ``load_race``, and the assertion in ``pcd_sram_256x64`` and
-       ``pcd_sram_256x128`` that a read and a write never meet (planned)
+       ``pcd_sram_256x128`` that a read and a write never meet (both
+       pass)
    * - R5
      - At power-up with no work waiting, ``clk_en`` was low and the slice's
        root gate passed no edge, so no slice flop saw the reset and a
@@ -67,9 +69,9 @@ fix, and says planned where that run has not been made yet.
        gate is open while reset is held, and the minimum reset length counts
        every stage (INUYAMA-PCD specification, Clock gating, and INUYAMA-PCD
        interface, Resets).
-     - Four-state Icarus check (``tests/xcheck``), sign-off's gatesim from
-       all ones, and ``reset_core`` at the minimum length with the slices
-       idle (planned)
+     - Four-state Icarus check (``tests/xcheck``, passes), sign-off's
+       gatesim from all ones (planned), and ``reset_core`` at the minimum
+       length with the slices idle (passes)
    * - R6
      - Yosys clockgate turned ``if (rst) q <= 0; else if (en) q <= d;`` into
        a gated flop that resets only while ``en`` is high, so a reset with
@@ -77,8 +79,8 @@ fix, and says planned where that run has not been made yet.
      - serious
      - The synchronous reset is folded into the enable before the gates are
        inferred (INUYAMA-PCD specification, Clock gating).
-     - Sign-off's equivalence check, and ``reset_core`` in mid-traffic
-       (planned)
+     - Sign-off's equivalence check (planned), and ``reset_core`` in
+       mid-traffic (passes)
    * - R7
      - The top tree was balanced to the slice clock pins, with 220 to 290 ps
        at SS (110 to 160 ps at FF) of slice tree behind each pin. About 1,500
@@ -105,7 +107,7 @@ fix, and says planned where that run has not been made yet.
      - minor
      - The conjugate is folded into the multiplier's final add and subtract,
        so HQ is never negated (INUYAMA-PCD specification, Arithmetic).
-     - ``extremes``, with channel components at -128 and +127 (planned)
+     - ``extremes``, with channel components at -128 and +127 (passes)
    * - R10
      - With LANES = 4, four accumulators held only 160 of the 320 partial-sum
        bits, and the tree summed only four of the eight products of g[a].
@@ -113,8 +115,9 @@ fix, and says planned where that run has not been made yet.
      - Eight forward accumulators whatever LANES is, and the accumulators and
        g collect both half-columns (INUYAMA-PCD specification, Units and Slice
        pipeline).
-     - Model comparison of the RTL built with LANES = 4 (``tests/lanes4``,
-       planned)
+     - The whole bench on both lane counts. The design is built with
+       LANES = 4, so every run covers it, and ``tests/lanes4/run.sh 8``
+       repeats the workload and extremes runs with 8 lanes (passes)
    * - R11
      - The lo operands were to cross the east SRAM column on M5, which is
        vertical in ASAP7. M6 has about 1,100 tracks over the 84 um column
@@ -134,7 +137,7 @@ fix, and says planned where that run has not been made yet.
      - ``chl_tready`` comes from a flop, the loader buffers two beats, and
        beats and vectors are ordered by acceptance (INUYAMA-PCD interface,
        Streams, and Channel load, rules L1 and L2).
-     - ``bank_swap`` (ordering case) and ``load_race`` (planned)
+     - ``bank_swap`` (ordering case) and ``load_race`` (pass)
    * - C2
      - A vector accepted after beat 20 of a 64-beat load would be computed
        from 20 new and 44 old columns, and nothing would tell the host.
@@ -143,7 +146,7 @@ fix, and says planned where that run has not been made yet.
        vector only after the last beat of its set is accepted, and
        ``STATUS`` shows a pending load for each bank (INUYAMA-PCD interface,
        Channel load and Registers).
-     - ``mid_load`` (planned)
+     - ``mid_load`` (passes)
    * - C3
      - Three separate APB writes of tau, beta and rho span at least about 67
        core cycles, so a vector can start between them and latch a mixed set.
@@ -152,7 +155,7 @@ fix, and says planned where that run has not been made yet.
        the set into the core as one over a four-phase handshake, so every
        vector latches the complete old or new set (INUYAMA-PCD interface,
        Parameters and Registers).
-     - ``registers`` and ``reset_both`` (planned)
+     - ``registers`` and ``reset_both`` (pass)
 
 The reviewers also recomputed these figures and found them sound: the slice
 area (53.8% utilization at 93 x 121 um), the die size, the pin counts and

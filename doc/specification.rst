@@ -416,11 +416,12 @@ Scan
 
 Full scan with mux-D flops, one clock domain per chain, and no chain ending
 on a synchronizer. Each slice has 8 chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The top brings the slices' chains to its own
-``scan_in``/``scan_out`` ports, bits 8s+7..8s for slice s, and adds 16 chains
-of its own on bits 47..32. ``scan_en`` and ``test_mode`` are top inputs.
-Chains hold at most about 500 flops. The top's chains are split by clock
-domain, and the run records give each chain's domain and length.
+``scan_out[7:0]``, 325 flops each. The top brings the slices' chains to its
+own ``scan_in``/``scan_out`` ports, bits 8s+7..8s for slice s, and adds 16
+chains of its own: bits 46..32 carry the core domain's 6,230 flops (415 or 416
+a chain) and bit 47 the APB domain's 89. ``scan_en`` and ``test_mode`` are top
+inputs. The reset synchronizers stay out of the chains, and the two stages of
+each data synchronizer stay next to each other in their chain.
 
 Floorplan
 ---------
@@ -428,9 +429,12 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is planned at about 93 x 121 um (aspect 1:1.3, long edge vertical)
-at 54% utilization, for 27,000 cells of about 0.12 um2 and 2,809 um2 of SRAM.
-All ports are on the east edge. The hub end of that edge is its south end in
+The plan put the slice at about 93 x 121 um for 27,000 cells of about
+0.12 um2. The trial synthesis gave 38,800 cells and 4,480 um2 with four
+lanes. With 190 um2 for the scan flops, 2,809 um2 of SRAM, a starting
+utilization of 54% and the aspect of 1:1.3 (long edge vertical), the slice
+is 104.33 x 135.54 um, with a core of 103.25 x 134.46 um. All ports are on the
+east edge. The hub end of that edge is its south end in
 R0 and holds ``res_``, ``psum_`` and ``clk``; the channel write, signs, slot
 command and test ports follow towards the north.
 
@@ -447,7 +451,10 @@ pins. Each SRAM input has room for about five hold buffers at its pins.
 Top
 ~~~
 
-The die is planned at about 232 x 260 um. The slices sit in the corners with
+The die is 249.75 x 282.15 um, derived from the slice outline, a spine of
+40 um and a channel of 10 um between the north and south slices (the plan
+had about 232 x 260 um for the smaller slice). The slices sit in the corners
+with
 their port edges towards a vertical spine about 40 um wide: ``u_slice0``
 north-west in R0, ``u_slice1`` north-east in MY, ``u_slice2`` south-west in MX
 and ``u_slice3`` south-east in R180. The mirroring keeps every slice's hub end
@@ -466,6 +473,36 @@ equal branches to the slices' clock pins. A slice's own insertion delay lies
 behind its pin, so the top tree reaches each slice pin earlier by that delay,
 measured at each corner, and the top's registers line up with the slices'
 registers rather than with their pins.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every slice input goes to a flop and every output comes from a flop, and the
+top has a flop on the other end of each path, so each slice port path takes
+one cycle across the boundary. The cycle of 888 ps less the 27 ps setup
+uncertainty is split as follows. The figures inside the slice were measured
+after placement (run records, Slice placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside the slice
+     - inside the slice
+     - measured inside
+   * - input (``res_*``, ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en``)
+     - 550 ps: the top's port register (about 70 ps) and up to 190 um of
+       buffered spine wire (about 170 ps), with margin
+     - 311 ps: input buffer, wire and the first register's setup
+     - about 72 ps
+   * - output (``psum_*``, ``sign_*``, ``scan_out``)
+     - 500 ps: the top's wire and register setup
+     - 361 ps: register and wire to the pin
+     - 265 ps
+
+The minimum delays are 0 on both sides, because the other side's fast
+clock-to-output (15 to 20 ps) covers the port registers' allowed skew. The
+slice's constraints and its sign-off configuration carry these budgets.
 
 Routing layers are M1 to M6 in a slice and M1 to M7 at the top. The top's
 power mesh is on M8 and M9, tied to the slices' M6 power pins through M7
