@@ -8,6 +8,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 SIGNOFF ?= signoff
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 BUILD := build/flow
 SLICE := $(BUILD)/pcd_slice
@@ -27,9 +28,10 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/fold_reset.v flow/abc_delay.script
 OR_SETUP := flow/setup.tcl
 SLICE_SDC := constraints/pcd_slice_flow.sdc constraints/pcd_slice_clock.sdc constraints/pcd_slice_ports.sdc
 TOP_SDC := constraints/pcd_top_flow.sdc constraints/pcd_top_clock.sdc constraints/pcd_top_ports.sdc
-SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib
+SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib \
+  $(SLICE)/pcd_slice_insertion_slow.txt $(SLICE)/pcd_slice_insertion_fast.txt
 
-.PHONY: all synth slice-place slice-abstract top-place ci-place ci-place-fault early \
+.PHONY: all synth slice-place slice-final slice-abstract top-place top-final ci-place ci-place-fault early \
   check-floorplan check-floorplan-fault size clean-flow FORCE \
   ci model-check sim-check signoff-function
 
@@ -105,14 +107,47 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 
 slice-place: $(SLICE)/place.odb
 
-# Slice views for the top, one corner per session
+# Back end of one level: clock tree, global and detailed routing, and the
+# finished database with its GDS and netlist
+define level_back_end
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_report.tcl $(OR_SETUP) $(2) $(3) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
+	$$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/cts.odb flow/global_route.tcl $(OR_SETUP) $(2) $(3) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha
+	$$(call run_stage,$(1),global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(OR_SETUP) $(2) $(3) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
+	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb flow/finish.tcl flow/stream.py $(OR_SETUP) $(2) $(3) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.sha
+	$$(call run_stage,$(1),finish,$(OPENROAD) flow/finish.tcl)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py
+	$$(call run_stage,$(1),stream,LEVEL=$(1) $(KLAYOUT) -zz -r flow/stream.py)
+endef
+$(eval $(call level_back_end,pcd_slice,$(SLICE_SDC),))
+$(eval $(call level_back_end,pcd_top,$(TOP_SDC),$(SLICE_VIEWS)))
+
+slice-final: $(SLICE)/final.odb $(SLICE)/final.gds
+
+# Slice views for the top, one corner per session. They come from the routed
+# slice; SLICE_VIEW_STAGE=place gives early views from the placed one.
+SLICE_VIEW_STAGE ?= final
 slice-abstract: $(SLICE_VIEWS)
-$(SLICE)/abstract.sha: $(SLICE)/place.odb flow/abstract.tcl $(OR_SETUP) $(SLICE_SDC) FORCE
+$(SLICE)/abstract.sha: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/abstract.tcl $(OR_SETUP) $(SLICE_SDC) FORCE
 	$(stamp)
-$(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib $(SLICE)/pcd_slice_typical.lib &: $(SLICE)/abstract.sha
-	$(call run_stage,pcd_slice,abstract_slow,CORNERS=slow $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,pcd_slice,abstract_fast,CORNERS=fast $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,pcd_slice,abstract_typical,CORNERS=typical $(OPENROAD) flow/abstract.tcl)
+$(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_slice_fast.lib $(SLICE)/pcd_slice_typical.lib \
+  $(SLICE)/pcd_slice_insertion_slow.txt $(SLICE)/pcd_slice_insertion_fast.txt &: $(SLICE)/abstract.sha
+	$(call run_stage,pcd_slice,abstract_slow,ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) CORNERS=slow $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,pcd_slice,abstract_fast,ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) CORNERS=fast $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,pcd_slice,abstract_typical,ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) CORNERS=typical $(OPENROAD) flow/abstract.tcl)
 
 top-place: $(TOP)/place.odb
 
@@ -190,8 +225,8 @@ sim-check:
 
 # Sign-off of the RTL and the bench at both levels
 signoff-function:
-	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,mutants --out build/signoff/pcd_slice.function
-	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,mutants --out build/signoff/pcd_top.function
+	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
+	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
 
 # Continuous integration
 ci: model-check sim-check signoff-function ci-place ci-place-fault early check-floorplan-fault

@@ -99,6 +99,11 @@ load_ff = 5
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The top's queue SRAMs, for the bench in which the slice is tested
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = []
