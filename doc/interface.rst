@@ -120,6 +120,14 @@ forward slot of a free context at which all of these hold:
 - every channel-load beat for the vector's bank that was accepted before the
   vector has been written (rule L2 below).
 
+The symbol queue's memory has one port. A vector start and an accepted beat
+in the same cycle both take effect: the start reads the memory and the beat
+waits in the input buffer, which is why ``sym_tready`` depends only on the
+count. While a beat arrives in every cycle, the next head is read only in
+the first cycle without a write (or once the queue is full), so a context
+can start some slots later than it would with gaps in the input. No beat is
+lost and the order is kept.
+
 A vector reads channel set ``sym_tuser[3:0]`` of bank ``sym_tuser[4]``, and
 the parameters tau, beta and rho that are active in the core at its start.
 All 32 values of ``sym_tuser`` are valid.
@@ -129,8 +137,10 @@ Sign vectors
 
 Each vector gives exactly one sign beat, in the order in which the vectors
 were accepted. ``sgn_tdata`` is held while ``sgn_tvalid`` is high and
-``sgn_tready`` is low. The sign queue holds 256 vectors; while it is full no
-vector starts, so a stalled ``sgn_tready`` fills first the sign queue and then
+``sgn_tready`` is low. A sign vector formed in the same cycle as a read of
+the sign queue's memory is written first and the read follows a cycle later,
+which the two-entry output register hides. The sign queue holds 256 vectors;
+while it is full no vector starts, so a stalled ``sgn_tready`` fills first the sign queue and then
 the symbol queue, and loses nothing.
 
 At full load, with both queues never empty and ``sgn_tready`` high, one sign
