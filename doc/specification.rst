@@ -418,8 +418,8 @@ Full scan with mux-D flops, one clock domain per chain, and no chain ending
 on a synchronizer. Each slice has 8 chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, 325 flops each. The top brings the slices' chains to its
 own ``scan_in``/``scan_out`` ports, bits 8s+7..8s for slice s, and adds 16
-chains of its own: bits 46..32 carry the core domain's 6,230 flops (415 or 416
-a chain) and bit 47 the APB domain's 89. ``scan_en`` and ``test_mode`` are top
+chains of its own: bits 46..32 carry the core domain's flops (417 or 418 a
+chain) and bit 47 the APB domain's 89. ``scan_en`` and ``test_mode`` are top
 inputs. The reset synchronizers stay out of the chains, and the two stages of
 each data synchronizer stay next to each other in their chain.
 
