@@ -372,8 +372,16 @@ last-iteration backward command. ``res_valid`` loads the residual register of
 seventh edge after its partial-sum register.
 
 ``clk_en`` is high in the slice's register at least one cycle before any cycle
-in which its input registers take ``ctl_valid`` or ``ld_valid``, and stays high
-through the edge that clears the last ``psum_valid`` or ``sign_valid`` and the
-edge of the last SRAM write. ``ld_valid`` never meets
+in which its input registers take ``ctl_valid``, ``ld_valid`` or
+``res_valid``, and stays high through the edge that clears the last
+``psum_valid`` or ``sign_valid``, the last x write of a backward pass (edge
+41 of its command, 25 with 8 lanes) and the edge of the last SRAM write.
+
+``rst_n`` is synchronous to ``clk`` at the slice and must be low for at least
+16 cycles. The slice resets whether or not ``clk_en`` is high. It ignores
+``ctl_valid``, ``ld_valid`` and ``res_valid`` while ``rst_n`` is low, and
+``psum_valid`` and ``sign_valid`` are low from the second edge at which
+``rst_n`` is low. ``psum_data`` and ``sign_data`` are only defined while
+their valid is high. ``ld_valid`` never meets
 a read of the same bank: the top's interlock keeps writes and reads of one bank
 apart by at least the length of the slice's pipeline.

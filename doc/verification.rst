@@ -53,6 +53,11 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
    * - ``stalls``
      - random gaps on both inputs and random ``sgn_tready``
 
+The slice has a bench of its own (``pcd_slice_tb``, ``tests/run_slice_bench.sh``),
+which drives its ports directly with every input random while its valid is
+low and checks the partial sums and signs at the edges that the interface
+gives. It runs in sign-off as an extra bench of the slice.
+
 The project's own checks are the four-state Icarus run in which no control
 output is unknown after reset (``tests/xcheck``), the round-trip probe
 (``tests/roundtrip``, 7 cycles for all four slices), and the bench built with
@@ -66,6 +71,9 @@ Known weaknesses
 - Seven mutants survive the bench (run records, Bench and mutants). Two of
   them change only power (a slice clock that never stops), and no port test
   can see them. The idle-power measurement is planned for the next stage.
+- The slice's mutant bar is met only with the slice-level bench as an extra
+  bench. The top's bench alone catches 83.3% of the slice's general draw,
+  under the 85% that a release requires.
 - The bench accepts either parameter set for a vector that starts while a
   commit is in flight, so it cannot see which cycle the core takes the set.
 - STATUS bits are checked only at the values that hold for several APB

@@ -71,5 +71,21 @@ was answered by changing the design.
      - the tag takes its predecessor's reset value one cycle later, before
        any command can reach it
 
-The slice's own sign-off run of the same checks (tested where it stands in
-the top's bench, as ``dut.u_slice0``) is part of CI from this commit.
+Slice
+-----
+
+At the slice, tested where it stands in the top's bench, the mutant check
+caught only 24 of 30 (26 needed). Four survivors changed what the slice does
+with inputs that the top happens to hold steady between commands (the
+residual, the command fields and the parameters), and one inverted the clock
+at the root gate, which shifts every slice edge by half a cycle and changes
+nothing the top can see. A slice-level bench (``pcd_slice_tb``, seven runs,
+0.5 s) now drives those inputs with random values whenever their valid is
+low, keeps the clock enable as short as the interface allows, and checks the
+partial sums and signs at the exact edges. With it as an extra bench the
+slice reaches 29 of 30 and 20 of 20, and 100% of lines and branches.
+
+The one survivor left, ``sign_valid`` without its reset, was caught once the
+interface stated when the valids fall after ``rst_n`` goes low, and the bench
+checks that now. Note that the top's bench alone gives the slice 83.3% of
+the general draw, and only the design's own bench counts at a release.

@@ -118,3 +118,10 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 
 [power]
 workload = "test=workload"
+
+# The slice driven at its own ports, with every input free while its valid is
+# low and the clock enable as short as the interface allows
+[[extra_bench]]
+top = "pcd_slice_tb"
+files = ["tb/pcd_tb_model.sv", "tb/pcd_slice_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=extremes +seed=3", "+test=tight +seed=4", "+test=gated_reset +seed=5", "+test=reset +seed=6", "+test=gated_reset +seed=7"]
