@@ -33,7 +33,7 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
 
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final ci-place ci-place-fault early \
   check-floorplan check-floorplan-fault size clean-flow FORCE \
-  ci model-check sim-check signoff-function
+  ci model-check sim-check signoff-function scan-shift flat-timing idle-ratio
 
 all: top-place
 
@@ -115,7 +115,12 @@ $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_report.tc
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/cts.odb flow/global_route.tcl $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/repair_timing.sha: $(BUILD)/$(1)/cts.odb flow/repair_timing.tcl $(OR_SETUP) $(2) $(3) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/repair_timing.odb: $(BUILD)/$(1)/repair_timing.sha
+	$$(call run_stage,$(1),repair_timing,$(OPENROAD) flow/repair_timing.tcl)
+
+$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/repair_timing.odb flow/global_route.tcl $(OR_SETUP) $(2) $(3) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha
 	$$(call run_stage,$(1),global_route,$(OPENROAD) flow/global_route.tcl)
@@ -125,21 +130,24 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb flow/finish.tcl flow/stream.py $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/route.odb flow/finish.tcl $(OR_SETUP) $(2) $(3) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/final.sha
 	$$(call run_stage,$(1),finish,$(OPENROAD) flow/finish.tcl)
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/stream.py
-	$$(call run_stage,$(1),stream,LEVEL=$(1) $(KLAYOUT) -zz -r flow/stream.py)
+	$$(call run_stage,$(1),stream,$(KLAYOUT) -zz -r flow/stream.py)
 endef
 $(eval $(call level_back_end,pcd_slice,$(SLICE_SDC),))
 $(eval $(call level_back_end,pcd_top,$(TOP_SDC),$(SLICE_VIEWS)))
+$(TOP)/final.gds: $(SLICE)/final.gds
 
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
-# Slice views for the top, one corner per session. They come from the routed
-# slice; SLICE_VIEW_STAGE=place gives early views from the placed one.
-SLICE_VIEW_STAGE ?= final
+# Slice views for the top, one corner per session. SLICE_VIEW_STAGE=final
+# takes them from the routed slice, which the top's clock tree needs; the
+# default takes them from the placed slice for early top placement.
+SLICE_VIEW_STAGE ?= place
 slice-abstract: $(SLICE_VIEWS)
 $(SLICE)/abstract.sha: $(SLICE)/$(SLICE_VIEW_STAGE).odb flow/abstract.tcl $(OR_SETUP) $(SLICE_SDC) FORCE
 	$(stamp)
@@ -227,6 +235,30 @@ sim-check:
 signoff-function:
 	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
 	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
+
+# Own checks on a level's netlists, each also on an input that must fail.
+# They default to the final netlists and sign-off's parasitics.
+CHECK_SLICE_NET ?= $(SLICE)/final.v
+CHECK_TOP_NET ?= $(TOP)/final.v
+SLICE_SPEF_DIR ?= build/signoff/pcd_slice/parasitics
+TOP_SPEF_DIR ?= build/signoff/pcd_top/parasitics
+
+scan-shift:
+	tests/scan_shift/run.sh pcd_slice $(CHECK_SLICE_NET)
+	tests/scan_shift/run.sh pcd_top $(CHECK_TOP_NET) $(CHECK_SLICE_NET)
+	@if tests/scan_shift/run.sh --break-chain 3 pcd_slice $(CHECK_SLICE_NET) > build/scan_shift_broken.log 2>&1; then \
+	  echo "the scan shift check passed a broken chain"; exit 1; fi
+	@grep "SCAN FAIL chain 3" build/scan_shift_broken.log
+
+flat-timing:
+	scripts/flat_timing.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET) $(TOP_SPEF_DIR) $(SLICE_SPEF_DIR)
+	@if scripts/flat_timing.sh --bad-spef $(CHECK_TOP_NET) $(CHECK_SLICE_NET) > build/flat_timing_bad.log 2>&1; then \
+	  echo "flat timing passed SPEF files without nets"; exit 1; fi
+
+idle-ratio:
+	scripts/idle_ratio.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET) $(TOP_SPEF_DIR)/typical.spef $(SLICE_SPEF_DIR)/typical.spef
+	@if scripts/idle_ratio.sh --idle-on-workload $(CHECK_TOP_NET) $(CHECK_SLICE_NET) > build/idle_ratio_on_workload.log 2>&1; then \
+	  echo "the idle ratio passed an idle window with the workload's activity"; exit 1; fi
 
 # Continuous integration
 ci: model-check sim-check signoff-function ci-place ci-place-fault early check-floorplan-fault

@@ -4,9 +4,10 @@ Run records
 Each run below was made from the commit that it names, with the flow's
 thread count fixed at 8. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with the fast corner loaded, 5% OCV (10% on the SRAMs), 27 ps setup and 8 ps
-hold uncertainty and ideal clocks, because no clock tree has been built yet.
-Hold is not repaired before the clock tree. No level has been routed, so the
-overflow and DRC columns are empty.
+hold uncertainty, with ideal clocks up to placement and the built tree after
+it.
+Hold is not repaired before the clock tree. No level has been routed to the
+end, so the DRC column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +57,15 @@ overflow and DRC columns are empty.
      -
      -
      - 5,115
+   * - `Slice clock tree`_, global route
+     - slice
+     - global route (detailed route stopped)
+     - -73.4
+     - -7,097
+     - -1.2 (FF)
+     - 0
+     - not routed
+     - 5,499
    * - `Top placement`_, first
      - top
      - detailed placement
@@ -80,9 +90,11 @@ The records:
 - `Trial synthesis`_
 - `Slice placement`_
 - `Top placement`_
+- `Slice clock tree`_
 - `Bench and mutants`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
 .. _Top placement: top_placement.rst
 .. _Bench and mutants: bench_and_mutants.rst
+.. _Slice clock tree: slice_route.rst

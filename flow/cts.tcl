@@ -1,0 +1,162 @@
+# Clock tree, SRAM clock pins and port-register balance
+source [file dirname [info script]]/setup.tcl
+load_checkpoint place
+read_flow_constraints
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well before the registers that feed them. We take their clock pins off
+# here and hang each on the leaf of the register tree nearest its pin. The
+# slices stay on the macro tree, which starts them early by the insertion
+# delay in their Liberty views.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+
+# Tree
+# LVT buffers like the registers, with wire delay estimated on M5.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Leaf nets of a clock net, through the tree's buffers but not through gates
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUFx*_ASAP7_* $master]} {
+      # Dummy loads from the tree builder drive nothing.
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {![string match ICG* $master]} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {0 0}
+}
+
+# SRAMs onto the register tree
+foreach entry $sram_clocks {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [leaf_nets $old_net] {
+    lassign [driver_location $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $old_net
+  }
+  $iterm connect $best
+  puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
+}
+
+# Budgets from the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# Clock arrival of a pin at one corner, in ps
+proc arrival {pin_name corner} {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+}
+
+# Small buffers ahead of the pins until, with the delay behind them, they
+# reach the registers' mean arrival at the slow corner
+proc delay_to_mean {pins behind name} {
+  set mean [mean_clock_arrival core_clk slow]
+  lassign [split [lindex $pins 0] /] inst_name pin_name
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set stages 0
+  while {[arrival [lindex $pins 0] slow] + $behind < $mean - 8 && $stages < 40} {
+    incr stages
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+  }
+  return $stages
+}
+
+# Ungated port registers
+# The clk_en and rst_n registers of the slice sit before the root gate, so
+# they would clock a whole gate and tree earlier than the other port
+# registers, which sign-off holds near the mean arrival. The tree builder's
+# latency balancing usually pads them already, and a delay chain makes up any
+# rest.
+if {$level eq "pcd_slice"} {
+  set ungated {u_control.clk_en_register_reg/CLK u_control.rst_n_register_reg/CLK}
+  set stages [delay_to_mean $ungated 0 port_clock_delay]
+  puts "cts: $stages delay stages ahead of the ungated port registers"
+  foreach corner $corner_names {
+    puts [format "cts: %s register mean %.1f ps, clk_en register %.1f ps" $corner \
+      [mean_clock_arrival core_clk $corner] [arrival [lindex $ungated 0] $corner]]
+  }
+}
+
+# Slice clock pins
+# A slice's registers clock later than its pin by the slice's own insertion
+# delay, measured on the routed slice at each corner. Each pin must lead the
+# top's registers by that much, so a slice that the macro tree clocks too
+# early gets a delay chain.
+if {$level eq "pcd_top"} {
+  foreach corner $corner_names {
+    set file [open $slice_dir/pcd_slice_insertion_$corner.txt]
+    set insertion($corner) [string trim [read $file]]
+    close $file
+  }
+  if {$insertion(slow) <= 0} {
+    error "the slice views have no clock tree: build them from the routed slice (SLICE_VIEW_STAGE=final)"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pcd_slice"} continue
+    set name [$inst getName]
+    set stages [delay_to_mean $name/clk $insertion(slow) ${name}_clock_delay]
+    foreach corner $corner_names {
+      set registers [expr {[arrival $name/clk $corner] + $insertion($corner)}]
+      puts [format "cts: %s %s pin %.1f ps, registers %.1f ps, top mean %.1f ps, %d delay stages" \
+        $corner $name [arrival $name/clk $corner] $registers [mean_clock_arrival core_clk $corner] $stages]
+    }
+  }
+}
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage cts
+set clock_report $out/cts.clock.rpt
+source $flow_dir/clock_report.tcl
+write_db $out/cts.odb

@@ -10,14 +10,15 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_place.png" width="320" alt="pcd_top after placement">
 
-The design is placed at both levels and is **not signed off**: there is no
-clock tree, routing or GDS yet, and `signoff/pending` lists every open check.
+The design is placed at both levels and is **not signed off**: the slice has
+a clock tree and a global route but no detailed route, there is no GDS, and
+`signoff/pending` lists every open check.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 0.888 ns | slice WNS -2.1 ps, top WNS 0 ps after placement, ideal clocks | runs: Slice placement, Top placement |
+| core clock, SS 0.63 V 100 C | 0.888 ns | placed with ideal clocks: slice WNS -2.1 ps, top 0 ps; slice after clock tree and global route: -73.4 ps | runs: Slice placement, Top placement, Slice clock tree |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
 | lanes | 4 to 8 | 4 | runs: Trial synthesis |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four | `tests/roundtrip` |
@@ -44,7 +45,9 @@ gate, early sign-off of both levels' constraints, and the floorplan and scan
 check, each of the project's own gates also on an input that must fail.
 
 Other targets: `make synth`, `make slice-place`, `make slice-abstract`,
-`make top-place`, `make early`, `make check-floorplan`, `make size`.
+`make top-place`, `make slice-final`, `make top-final`, `make early`,
+`make check-floorplan`, `make size`, and the own checks on final netlists
+`make scan-shift`, `make flat-timing` and `make idle-ratio`.
 `tests/run_bench.sh` runs the testbench alone. Stages are redone when the
 content of their inputs changes.
 
