@@ -13,11 +13,19 @@ set_load 5 [all_outputs]
 # Port budgets
 # Of the 888 ps cycle, an input gives 550 ps to the top (its port register
 # and the spine wire) and keeps 311 ps for the slice's input buffer, wire and
-# first register. An output keeps 361 ps for the slice's register and wire to
-# its pin and gives 500 ps to the top's wire and register.
+# first register. The residual inputs give the top 450 ps and keep 411 ps:
+# res_valid and res_context are the enable of the residual registers' clock
+# gate, which clocks ahead of its registers by its own subtree, and res_data
+# goes to the same registers, whose hold delay at the fast corner is paid
+# again at the slow one. The top drives them from the hub's residual
+# registers beside the spine. An output keeps 361 ps for the slice's register
+# and wire to its pin and gives 500 ps to the top's wire and register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 550 $data_inputs
+set residual_inputs [get_ports {res_*}]
+set other_inputs [get_ports {rst_n clk_en ctl_* cfg_* ld_* scan_in*}]
+set_input_delay {*}$outside -max 550 $other_inputs
+set_input_delay {*}$outside -max 450 $residual_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

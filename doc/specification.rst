@@ -513,11 +513,16 @@ after placement (run records, Slice placement).
      - outside the slice
      - inside the slice
      - measured inside
-   * - input (``res_*``, ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en``)
+   * - input (``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en``)
      - 550 ps: the top's port register (about 70 ps) and up to 190 um of
        buffered spine wire (about 170 ps), with margin
      - 311 ps: input buffer, wire and the first register's setup
      - about 72 ps
+   * - residual input (``res_valid``, ``res_context``, ``res_data``)
+     - 450 ps: the hub's residual register beside the spine and its wire
+     - 411 ps: as above, where the first register is the residual registers'
+       clock gate, which clocks ahead of them
+     - see the run records, Slice routing
    * - output (``psum_*``, ``sign_*``, ``scan_out``)
      - 500 ps: the top's wire and register setup
      - 361 ps: register and wire to the pin

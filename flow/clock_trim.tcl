@@ -46,9 +46,24 @@ proc pin_objects {names} {
   return $pins
 }
 
+# Useful skew
+# clock_lead, where the level sets it, pairs register name patterns with the
+# time in ps at the slow corner by which their clock pins are set ahead of
+# the others. The trim and the branch push read such a pin as that much
+# later than it is, so they stop short of it by the lead.
+proc pin_lead {pin} {
+  global clock_lead
+  if {![info exists clock_lead]} { return 0.0 }
+  set inst [lindex [split $pin /] 0]
+  foreach {pattern lead} $clock_lead {
+    if {[string match $pattern $inst]} { return $lead }
+  }
+  return 0.0
+}
+
 # Registers without a rising core_clk edge (an inverted or a stopped clock)
 # are left out, and a leaf of only those reads as infinitely early.
-proc mean_arrival {pins corner} {
+proc mean_arrival {pins corner {with_lead 1}} {
   global unclocked
   set sum 0.0
   set count 0
@@ -60,7 +75,7 @@ proc mean_arrival {pins corner} {
       }
       continue
     }
-    set sum [expr {$sum + $time}]
+    set sum [expr {$sum + $time + ($with_lead ? [pin_lead $pin] : 0.0)}]
     incr count
   }
   return [expr {$count ? $sum / $count : -1e9}]
@@ -155,7 +170,8 @@ proc trim_leaves {root_net {floor 0.0}} {
   set means {}
   foreach net [clock_leaves $root_net] {
     set pins [leaf_sinks $net]
-    set mean [mean_arrival $pins slow]
+    # The target follows the latest leaf as it is, leads left out.
+    set mean [mean_arrival $pins slow 0]
     if {$mean < 0} continue
     lappend leaves $pins
     lappend means $mean

@@ -19,6 +19,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Large clock gates split by location, before the tree is built
+source $flow_dir/clock_gate_split.tcl
+if {$level eq "pcd_slice"} {
+  puts "cts: [split_clock_gates 48] clock-gate copies"
+  detailed_placement
+  # A split enable now reaches several gates across the block.
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Tree
 # LVT buffers like the registers, with wire delay estimated on M5.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
@@ -124,6 +134,13 @@ proc delay_to_mean {pins behind name} {
   return $stages
 }
 
+# The step unit's decrement takes tau times the gradient in one cycle, the
+# slice's longest path: 58 ps short at global route with the gradient and
+# step-unit registers on one arrival, while the paths into the gradient
+# registers had 132 ps to spare. The gradient registers clock 40 ps early.
+if {$level eq "pcd_slice"} {
+  set clock_lead {u_adder_tree.gradient_* 40.0}
+}
 source $flow_dir/clock_trim.tcl
 # At the top, the slices' registers clock their own insertion delay after
 # the slice pins, and the macro tree can't reach a pin much before 100 ps.
@@ -151,6 +168,18 @@ if {$level eq "pcd_top"} {
   set trimmed [trim_leaves [[$block findBTerm clk] getNet]]
 }
 puts "cts: $trimmed leaf trim buffers"
+if {[info exists clock_lead]} {
+  foreach {pattern lead} $clock_lead {
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+    puts [format "cts: %s, %d registers at %.1f ps for a lead of %.0f ps, register mean %.1f ps" \
+      $pattern [llength $pins] [mean_arrival $pins slow 0] $lead [mean_clock_arrival core_clk slow]]
+  }
+}
 
 # Ungated port registers
 # The clk_en and rst_n registers of the slice sit before the root gate and

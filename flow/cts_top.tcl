@@ -25,6 +25,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Large clock gates split by location, before the tree is built
+source $flow_dir/clock_gate_split.tcl
+puts "cts: [split_clock_gates 48] clock-gate copies"
+detailed_placement
+# A split enable now reaches several gates across the spine.
+estimate_parasitics -placement
+repair_design
+
 # Tree
 # LVT buffers like the registers, with wire delay estimated on M5.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # the detailed router had wired (SIGSEGV in getPinGridPositions).
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 50 -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Only new and resized cells move, or legalizing around them would shift
 # thousands of routed neighbours.
