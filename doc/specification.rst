@@ -400,6 +400,15 @@ synchronous reset is folded into the enable before the gates are inferred,
 because clock gating would otherwise drop a reset that overrides the enable.
 Every ICG takes ``scan_en`` on its SE pin.
 
+A gate with more than 48 register clock pins is copied before the clock tree
+is built, and its registers are split between the copies by halving their
+bounding box along its longer side, so that each copy stands among at most 48
+registers. Each copy has the original's clock, enable and scan-enable nets.
+In the slice this gives the residual gates four copies each and the
+partial-sum gate eight; the tree below a gate then stays short, so the gate
+clocks shortly before its registers and their port budgets hold. At the top
+the hub's largest gate clocks 1,281 registers.
+
 Resets
 ~~~~~~
 
@@ -461,6 +470,12 @@ copy on the top's tracks, so each pin is one wire width taller than its
 layer's pitch (0.072 um on M4, 0.096 um on M6). Some track of the top then
 lies wholly inside every pin of every copy.
 
+The pins are 0.6 um long. Within 0.2 um of the port edge M1 and M3 are
+blocked, and M5 across each M4 pin, so that no via of the slice and no M5
+run along the edge lies where the top reaches the pins. M4 and M6 are
+rectangle-only, so the slice reaches each pin by a via in its inner 0.4 um,
+and the slice's M5 straps keep 2 um clear of the edge for those vias.
+
 Top
 ~~~
 
@@ -495,7 +510,10 @@ slices' registers (pin arrival plus the slice's insertion delay from its
 slow view). In the first top run this gave the slices' registers 592 ps
 against a top mean of 594 ps at SS, and 358 against 349 ps at FF, on
 placement estimates. Within the slice the same trim brings every leaf to
-within about 10 ps of the latest leaf less 5 ps.
+within about 10 ps of the latest leaf less 5 ps, except the gradient
+registers, which it leaves up to 40 ps earlier at SS: the step unit takes tau
+times the gradient in one cycle, the slice's longest path, while the paths
+into the gradient registers have more than 100 ps to spare.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -547,7 +565,7 @@ directions. The rails alternate like the squares of a checkerboard. Each pad
 is 10.8 um square, half the bump pitch, and lies over one VDD and one VSS
 strap of M9 and the V8 stack below them.
 
-We chose the pitch for the drop. M9 is thin (about 0.4 ohm a square), the area
+The pitch is set by the drop. M9 is thin (about 0.4 ohm a square), the area
 that each bump feeds grows with the square of the pitch, and a slice draws
 about 67 mW over its 104 x 136 um at placement. In an early estimate on the
 placed top (typical corner, slices at 67 mW, each SRAM at 3 mW), this array

@@ -125,7 +125,7 @@ if {[lsort $pin_order] ne $ports} {
 # so that some track of the top lies fully inside it in every orientation.
 set corner 2.0
 set pitch [expr {($die_height - 2 * $corner) / ([llength $pin_order] - 1)}]
-set pin_sizes {M4 {0.4 0.072} M6 {0.4 0.096}}
+set pin_sizes {M4 {0.6 0.072} M6 {0.6 0.096}}
 set index 0
 foreach pin $pin_order {
   set layer [expr {$index % 2 ? "M6" : "M4"}]
@@ -135,6 +135,35 @@ foreach pin $pin_order {
   incr index
 }
 puts [format "floorplan: %d pins at %.3f um on the east edge" [llength $pin_order] $pitch]
+
+# Pin column
+# M1 and M3 are blocked within 0.2 um of the port edge, and M5 there across
+# each M4 pin. Without it the router ran neighbouring pins' nets north and
+# south on M5 there, with M4 jogs beside the pins, and the top's router found
+# no access to cfg_beta[1] on any slice (DRT-0073). M5 stays open beside the
+# M6 pins, which the slice reaches only by a via from M5 (M6 is
+# rectangle-only and the slice's highest layer), so no M5 run along the edge
+# is longer than the 0.36 um between two M4 pins. The pins are 0.6 um long
+# and the slice's vias to the M4 pins lie in their inner 0.4 um.
+set strip 0.2
+set tech [$block getTech]
+set x_lo [expr {round(($die_width - $strip) * $dbu)}]
+set x_hi [expr {round($die_width * $dbu)}]
+foreach layer {M1 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x_lo 0 $x_hi [expr {round($die_height * $dbu)}]
+}
+set m5 [$tech findLayer M5]
+set blocked 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M4"} continue
+      odb::dbObstruction_create $block $m5 $x_lo [$box yMin] $x_hi [$box yMax]
+      incr blocked
+    }
+  }
+}
+puts [format "floorplan: M1 and M3 blocked %.1f um along the port edge, M5 there across %d M4 pins" $strip $blocked]
 
 # Taps and keep-outs
 # The row halo keeps cells 1 um from each macro and leaves the 10 um channel

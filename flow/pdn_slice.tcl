@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # At 0.216 um the M5 straps take the kit's wide power vias (bar V4 and
 # several V2 and V3 cuts), which carry 41% of the drop at the lane band's hot
 # spot with single cuts under 0.12 um straps.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The offset keeps the last pair 2 um clear of the port edge, where the pins'
+# nets take their vias to the M4 and M6 pins and their first M5 run; at 0.3
+# a strap stood 0.5 um from the edge, over the inner ends of the pins.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
