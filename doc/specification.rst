@@ -470,11 +470,12 @@ copy on the top's tracks, so each pin is one wire width taller than its
 layer's pitch (0.072 um on M4, 0.096 um on M6). Some track of the top then
 lies wholly inside every pin of every copy.
 
-The pins are 0.6 um long. Within 0.2 um of the port edge M1 and M3 are
-blocked, and M5 across each M4 pin, so that no via of the slice and no M5
-run along the edge lies where the top reaches the pins. M4 and M6 are
-rectangle-only, so the slice reaches each pin by a via in its inner 0.4 um,
-and the slice's M5 straps keep 2 um clear of the edge for those vias.
+The pins are 0.48 um long and end 0.06 um short of the core, where the M6
+straps end. Within 0.2 um of the port edge M1 and M3 are blocked, and M5
+across each M4 pin, so that no via of the slice and no M5 run along the edge
+lies where the top reaches the pins. M4 and M6 are rectangle-only, so the
+slice reaches each pin by a via in its inner 0.28 um, and the slice's M5
+straps keep 2 um clear of the edge for those vias.
 
 Top
 ~~~

@@ -125,7 +125,7 @@ if {[lsort $pin_order] ne $ports} {
 # so that some track of the top lies fully inside it in every orientation.
 set corner 2.0
 set pitch [expr {($die_height - 2 * $corner) / ([llength $pin_order] - 1)}]
-set pin_sizes {M4 {0.6 0.072} M6 {0.6 0.096}}
+set pin_sizes {M4 {0.48 0.072} M6 {0.48 0.096}}
 set index 0
 foreach pin $pin_order {
   set layer [expr {$index % 2 ? "M6" : "M4"}]
@@ -143,8 +143,10 @@ puts [format "floorplan: %d pins at %.3f um on the east edge" [llength $pin_orde
 # no access to cfg_beta[1] on any slice (DRT-0073). M5 stays open beside the
 # M6 pins, which the slice reaches only by a via from M5 (M6 is
 # rectangle-only and the slice's highest layer), so no M5 run along the edge
-# is longer than the 0.36 um between two M4 pins. The pins are 0.6 um long
-# and the slice's vias to the M4 pins lie in their inner 0.4 um.
+# is longer than the 0.36 um between two M4 pins. The pins are 0.48 um long
+# and the slice's vias to them lie in their inner 0.28 um. They end 0.06 um
+# short of the core, where the M6 straps end: 0.6 um pins reached over the
+# straps' ends and shorted 51 pins to the supplies.
 set strip 0.2
 set tech [$block getTech]
 set x_lo [expr {round(($die_width - $strip) * $dbu)}]
