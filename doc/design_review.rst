@@ -104,9 +104,9 @@ not been made yet.
      - The slice tree balances the two ungated registers with the gated port
        registers, which leaves their path to the gate enable about 0.45 ns
        at SS (INUYAMA-PCD specification, Clock gating).
-     - The slice's sign-off clocks check: the two registers now stand
-       within the limit, while 21 residual registers on the latest leaf
-       miss it by 6 ps (open, run records, Slice routing)
+     - The slice's sign-off clocks check: the two registers and all 916
+       port registers stand within the limit, port skew 26.3 ps at SS
+       (passes, run records, Slice routing, run 3)
    * - R9
      - Conjugating HQ = -128 wraps back to -128 in 8 bits, so the backward
        product takes the wrong sign.

@@ -2,7 +2,7 @@ Run records
 ===========
 
 Each run below was made from the commit that it names, with the flow's
-thread count fixed at 8. Timing is at the slow corner (SS, 0.63 V, 100 C)
+thread count fixed at 8 (at 6 for slice run 3 and the top's second pass). Timing is at the slow corner (SS, 0.63 V, 100 C)
 with the fast corner loaded, 5% OCV (10% on the SRAMs), 27 ps setup and 8 ps
 hold uncertainty, with ideal clocks up to placement and the built tree after
 it.
@@ -84,6 +84,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0
      - 5,467
+   * - `Slice routing`_, run 3, sign-off
+     - slice
+     - GDS
+     - -9.6
+     - -35
+     - -1.3 (FF)
+     - 0
+     - 34 (pins on straps)
+     - 5,439
    * - `Top placement`_, first
      - top
      - detailed placement
@@ -108,6 +117,15 @@ figures of a full sign-off run with its own extraction.
      - -65.4
      - -2,935
      - -64.4 (not repaired)
+     - 0
+     - not routed
+     -
+   * - `Top back end`_, second pass
+     - top
+     - global route (detailed route stopped)
+     - -125.4
+     - -9,441
+     - -38.3 (not repaired)
      - 0
      - not routed
      -

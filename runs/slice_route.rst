@@ -2,12 +2,14 @@ Slice routing
 =============
 
 The slice was taken from placement to a routed, filled and streamed layout
-twice in this round, and sign-off ran in full on both. Run 1 used the flow
-of the first clock-tree record with the macros moved onto the M4 tracks. Run
-2 added the branch push and leaf trim, the SRAM clock buffers, the ungated
+three times, and sign-off ran in full on each. Run 1 used the flow of the
+first clock-tree record with the macros moved onto the M4 tracks. Run 2
+added the branch push and leaf trim, the SRAM clock buffers, the ungated
 registers set ahead, repair on global-route wires, the routed ECO stage and
-the wider M5 straps. Run 2 is the slice flow of commit 061e8a3; run 1 was
-made before those changes and is described by them. The layout of run 2:
+the wider M5 straps; it is the slice flow of commit 061e8a3, and run 1 was
+made before those changes and is described by them. Run 3 added the clock-gate
+split, the gradient lead, the residual budget and the pin column (section Run
+3 below). The layout of run 3:
 
 .. image:: pcd_slice_final.png
    :width: 420
@@ -109,3 +111,105 @@ hold on three inputs (-4.6 ps). The ECO saw the setup miss at -20.9 ps and
 could not close it by sizing, since the path is the port, an input buffer, an
 inverter and a NOR2. The leaf trim targets the latest leaf minus 5 ps, and
 the residual registers' leaf came out 50 ps after the mean once routed.
+
+Run 3
+-----
+
+Run 3 is the slice flow of commit 78ae9ff (its power-grid comment aside),
+made with the thread count at 6 where the other runs used 8. It changed:
+
+- Clock-gate split: 13 gates with more than 48 registers became 40, each
+  among its own group of registers (specification, Clock gating). The
+  residual gates now clock shortly before their registers, so the enable
+  from ``res_valid`` meets its budget, and the register insertion fell from
+  477 to 417 ps at SS after the tree.
+- Residual budget: ``res_*`` give the top 450 ps and keep 411 ps, since they
+  feed the residual registers' gate (specification, Port budgets).
+- Gradient lead: the trim leaves the gradient registers up to 40 ps ahead;
+  it reached 19 ps after the tree (397.1 against a mean of 416.2 ps) and 26
+  ps extracted. Without it the global route read -58.3 ps on the step unit,
+  with it -50.1 ps on the same placement.
+- ECO hold margin 10 ps, and the pin column: M1 and M3 blocked within 0.2 um
+  of the port edge and M5 there across each M4 pin, 0.6 um pins, and the M5
+  straps 2 um clear of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 2
+     - run 3
+   * - setup WNS SS / TT / FF (ps)
+     - -23.5 / +71.0 / +120.4
+     - -9.6 / +116.5 / +169.7
+   * - setup endpoints missed, TNS
+     - 32, -0.31 ns
+     - 5, -35 ps
+   * - hold WNS FF (ps)
+     - -4.6 (3 endpoints)
+     - -1.3 (1 scan path from a gradient register)
+   * - clock latency, skew at SS (ps)
+     - 456.6, 85.8
+     - 393.8, 48.3
+   * - port skew at SS (ps, limit 44.4)
+     - 50.3
+     - 26.3 (passes)
+   * - clock slew at TT (ps, limit 60)
+     - 89.6
+     - 50.5 (passes)
+   * - power (mW), IR drop
+     - 38.4, 0.20%
+     - 38.4, 0.24%
+   * - DRC, router markers
+     - 0, 0
+     - 34, 0
+   * - routing shorts, LVS
+     - none, passes
+     - 51 pins on the M6 straps, fails
+   * - utilization, placed cells
+     - 60.1%, 47,957
+     - 59.9%, 47,517
+
+Repair added 2,893 hold buffers after the tree, 27 after global route and
+124 in the ECO. The ECO took setup from -17.4 to -1.2 ps in its own view;
+its full reroute (25 minutes on 6 threads) moved the step unit's paths to
+-9.6 ps again.
+
+The pins' 0.6 um reached 0.06 um into the core, where the M6 straps end:
+sign-off found 51 M6 pins touching a strap (routing), two shorts between the
+supplies and six ``ld_data`` pins (LVS) and 34 M6 bend and spacing markers
+(DRC). Neither the flow's router nor the floorplan check looks at pins
+against straps. The pins are now 0.48 um long and end 0.06 um short of the
+core (commit dee6bc6); no run has taken that change yet.
+
+Pin column
+~~~~~~~~~~
+
+Four forms were tried on the way to run 3, each judged by the detailed
+router's markers.
+
+- M3 and M5 blocked 1 um along the edge, over the whole 0.4 um pins: the
+  router stalled at 2,087 markers after 57 passes, 1,101 of them
+  rectangle-only on M4 and 1,044 on M6. With both vertical layers blocked
+  over a pin, only a wire on the pin's own layer can reach it, and M4 and M6
+  are rectangle-only.
+- M1, M3 and M5 blocked 0.2 um along the edge, with 0.4 um and then 0.6 um
+  pins, and then with the M5 straps moved clear: about 600 rectangle-only
+  markers on M6 after two or three passes each; these were stopped there.
+  A run with no blockage at all read 669 such markers after three passes
+  and 0 after twelve, so these three were stopped too early to judge.
+- Run 3's form: 8,462 markers after the first pass and 0 after eight.
+
+With run 3's slice the top's global route and pin access ran again. Pin
+access failed on ``cfg_beta[1]`` of every slice as before (DRT-0073), with
+the slice's wiring kept out of the pins' outer 0.2 um, so that failure does
+not come from the slice's wiring (runs, Top back end).
+
+A run with run 3's flow but no pin column (the first floorplan, 0.3 um strap
+offset) routed to 0 markers too; its ECO left -14.4 ps, and it was stopped
+during the ECO's reroute.
+
+Still open after run 3: the step unit's multiply (-9.6 ps), one scan hold
+path (-1.3 ps) and the pins on the straps. The multiply takes tau times the
+24-bit gradient and its rounding in one cycle; the worst path now starts at
+a ``tau`` register, which the lead does not move.

@@ -111,3 +111,43 @@ open item of the top.
 Not run at the top: detailed routing, the ECO, finishing, GDS, a sign-off
 run on a routed database, flat timing on final netlists and the idle ratio
 on them.
+
+Second pass, with slice run 3
+-----------------------------
+
+The top ran again from floorplan to pin access on the views of slice run 3
+(flow of commit 78ae9ff, thread count 6), to test the slice's pin column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - clock-gate copies
+     - none
+     - 119
+   * - top registers at SS, mean and skew (ps)
+     - 595.3, 54.3
+     - 525.4, 61.4 (533.1 over all 6,205 registers)
+   * - slice registers at SS / FF (ps)
+     - 592 / 357
+     - 525 / 317, against a top mean of 306 at FF
+   * - hold buffers after the tree
+     - 138
+     - 3,214
+   * - setup WNS after repair, after global route (ps)
+     - -46.9, -65.4
+     - -46.7, -125.4
+
+Pin access failed on ``cfg_beta[1]`` of every slice as in the first pass
+(DRT-0073), though the slice now keeps its own vias and M5 runs out of the
+pins' outer 0.2 um. The cause is therefore not the slice's wiring. The pin
+is an M4 pin at y = 129.19 to 129.26 um in the slice; in ``u_slice0`` it
+lies at x = 104.27 to 104.87, y = 275.26 to 275.33 um, under the end of a
+VDD strap on M7 (x = 104.73 to 105.28 um, ending at y = 276.54 um) and its
+V7 to the M8 strap at y = 274.94 to 276.54 um. The first pass found access
+failing also with the M7 straps over the pin removed; the next step is the
+router's own pin-access report for this pin. The slices' registers clock
+about 10 ps after the top's at FF in this pass, which gave 3,214 hold
+buffers; the trim's floor is set at the slow corner only.
