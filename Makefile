@@ -108,6 +108,27 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 
 slice-place: $(SLICE)/place.odb
 
+# ECO on extracted wires: extraction, edits and a full reroute
+define eco_stages
+	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
+endef
+
+# With TOP_ECO=0 the top is finished from its routed database as it is, and
+# sign-off then judges the misses that the ECO would have repaired. The
+# top's ECO reroute of the third and fourth passes did not converge (runs,
+# Top back end), so its final database was built this way. The setting is
+# part of the ECO stage's stamp.
+TOP_ECO ?= 1
+define top_without_eco
+	@echo "[pcd_top] eco left out (TOP_ECO=0): final from the routed database"
+	cp $(TOP)/route.odb $(TOP)/eco.odb
+endef
+$(TOP)/eco_mode.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_ECO=$(TOP_ECO)" | cmp -s - $@ || echo "TOP_ECO=$(TOP_ECO)" > $@
+
 # Back end of one level: clock tree, global and detailed routing, and the
 # finished database with its GDS and netlist
 define level_back_end
@@ -131,12 +152,11 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(OR_SETUP) $(2) $(3) \
+  $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
-	$$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
-	$$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(if $(filter pcd_top,$(1)),$(if $(filter 0,$(TOP_ECO)),$$(top_without_eco),$$(call eco_stages,$(1))),$$(call eco_stages,$(1)))
 
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/eco.odb flow/finish.tcl $(OR_SETUP) $(2) $(3) FORCE
 	$$(stamp)

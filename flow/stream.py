@@ -7,7 +7,10 @@ import pya
 level = os.environ["LEVEL"]
 out = os.environ["OUT_DIR"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-slice_dir = os.path.join(os.path.dirname(out), "pcd_slice")
+# KLayout resolves a relative LEF path from the DEF's folder and then drops
+# the file with only a warning, which left the slices as empty macros and
+# mirrored slices 104 um off their places in the top's first GDS.
+slice_dir = os.path.abspath(os.path.join(os.path.dirname(out), "pcd_slice"))
 vts = ["L", "R", "SL"]
 
 # LEF and GDS sources
@@ -39,6 +42,11 @@ for cell in layout.each_cell():
 for name in gds_files:
     layout.read(name)
 
+for name in lef_files + gds_files:
+    if not os.path.isfile(name):
+        print(f"[ERROR] missing {name}")
+        sys.exit(1)
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 top = merged.create_cell(level)
@@ -53,6 +61,30 @@ for cell in merged.each_cell():
     if cell.name != level and cell.parent_cells() == 0:
         print(f"[ERROR] orphan cell {cell.name}")
         errors += 1
+# Each hardened block's outline must start where the DEF places it.
+if level == "pcd_top":
+    import re
+    placed = {}
+    with open(os.path.join(out, "final.def")) as def_file:
+        for line in def_file:
+            found = re.match(r"\s*- (\S+) pcd_slice \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                placed[(int(found.group(2)), int(found.group(3)))] = found.group(1)
+    def_dbu = 1000
+    for instance in top.each_inst():
+        if instance.cell.name != "pcd_slice":
+            continue
+        box = instance.bbox()
+        corner = (round(box.left * merged.dbu * def_dbu), round(box.bottom * merged.dbu * def_dbu))
+        if corner not in placed:
+            print(f"[ERROR] a pcd_slice outline starts at {corner[0] / def_dbu} {corner[1] / def_dbu} um, where the DEF places none")
+            errors += 1
+        else:
+            del placed[corner]
+    for corner, name in placed.items():
+        print(f"[ERROR] {name} is not at its place {corner[0] / def_dbu} {corner[1] / def_dbu} um")
+        errors += 1
+
 vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
 print(f"[INFO] {merged.cells()} cells, {vias} via cells")
 if vias == 0:
