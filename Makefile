@@ -115,12 +115,13 @@ define eco_stages
 	$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
 endef
 
-# With TOP_ECO=0 the top is finished from its routed database as it is, and
-# sign-off then judges the misses that the ECO would have repaired. The
-# top's ECO reroute of the third and fourth passes did not converge (runs,
-# Top back end), so its final database was built this way. The setting is
-# part of the ECO stage's stamp.
-TOP_ECO ?= 1
+# With TOP_ECO=0 (the default) the top is finished from its routed database
+# as it is, and sign-off judges the misses that an ECO would repair. The
+# top's ECO reroutes every signal net, the clock tree's too, which moves the
+# arrivals it repaired against: in the fourth-pass trial (TOP_ECO=1) it routed
+# clean but read setup -184.1 ps at sign-off, against -135.5 ps without it
+# (runs, Top back end). The setting is part of the ECO stage's stamp.
+TOP_ECO ?= 0
 define top_without_eco
 	@echo "[pcd_top] eco left out (TOP_ECO=0): final from the routed database"
 	cp $(TOP)/route.odb $(TOP)/eco.odb
