@@ -92,14 +92,15 @@ not been made yet.
      - The top tree reaches each slice pin earlier by the slice's own
        insertion delay, measured at each corner (INUYAMA-PCD specification,
        Floorplan, Top).
-     - The count of hold buffers at the top after its tree: 138 in the
-       first pass, where a tree that left the slices' insertion uncounted
-       ran out at 5,712, and 4,626 in the third pass, whose misses lie
-       inside the top between differently trimmed registers (run records,
-       Top back end). Flat timing on the routed top before its ECO: the
-       boundary holds miss by 99.6 ps at SS and 87.1 ps at FF (slice
-       ``psum_data`` into the hub), so R7 is not yet met; flat timing on the
-       final netlists is still to run
+     - The resizer's count of hold buffers at the top after its tree: 138
+       in the first pass, where a tree that left the slices' insertion
+       uncounted ran out at 5,712, and 4,626 in the third pass, which left
+       6,796 hold cells in the database (the count is of places, not
+       cells), whose misses lie inside the top
+       between registers on differently built trim chains (run records, Top
+       back end). Flat timing on the final top (third pass, finished without
+       its ECO): the boundary holds miss by 99.6 ps at SS and 87.1 ps at FF
+       (slice ``psum_data`` into the hub's ``input_psum``), so R7 is not met
    * - R8
      - The ungated ``clk_en`` and ``rst_n`` registers of a slice clock 110 to
        290 ps earlier than its roughly 1,100 gated port registers, while

@@ -85,12 +85,28 @@ Checks on the layout
 --------------------
 
 Sign-off runs the bench on the synthesized and the final netlists (24 runs
-at the slice, all passing on slice run 5) and measures coverage (100% of
-lines and branches at the slice). The project's own checks on the layout
-are the scan shift simulation through every chain (``make scan-shift``),
-flat timing across both levels with each level's extracted parasitics
-(``make flat-timing``) and the idle-power ratio (``make idle-ratio``). The
-scan shift passes on the routed netlist of slice run 5. Flat timing and the
-idle ratio have run on placed netlists only, and the top's scan shift on its
-placed netlist, because the top has no final netlist yet; ``signoff/pending``
-lists each.
+at each level, all passing on slice run 5 and on the final top) and
+measures coverage (100% of lines and branches at the slice). The project's
+own checks on the layout are the scan shift simulation through every chain
+(``make scan-shift``), flat timing across both levels with each level's
+extracted parasitics (``make flat-timing``), the idle-power ratio (``make
+idle-ratio``), the threshold-voltage mix and utilization (``make
+cell-mix``), and the floorplan check on placed levels (``make
+check-floorplan``). On the final netlists of slice run 5 and of the top
+(third pass, finished without its ECO) the scan shift passes through all 8
+and 48 chains, the idle ratio is 1.51%, and flat timing misses setup by
+135.5 ps and hold by 99.6 ps at SS and 87.1 ps at FF (runs, Top back end).
+
+Flat timing runs in OpenSTA, which passes no rising edge through a clock
+gate whose enable is tied high. It therefore leaves untimed the channel
+loader's 54 registers behind three such gates, as the flow does, while
+sign-off times them and finds the top's worst hold path there (-139.9 ps at
+SS). Its worst hold figure is thus milder than sign-off's; this is a known
+weakness of the check and is not corrected in it.
+
+The GDS stream checks that each slice's outline starts where the DEF
+places it, after a relative LEF path had left the mirrored slices 104 um
+off their places in the top's first GDS; on that path it reports the three
+mirrored slices and stops.
+
+``signoff/pending`` lists every open item.

@@ -2,7 +2,8 @@ Run records
 ===========
 
 Each run below was made from the commit that it names, with the flow's
-thread count fixed at 8 (at 6 for slice run 3 and the top's second pass).
+thread count fixed at 8 (at 6 for slice run 3 and the top's second pass, at
+4 for the finishing of the top's third pass).
 The RTL is frozen (`RTL freeze`_). Timing is at the slow corner (SS, 0.63 V, 100 C)
 with the fast corner loaded, 5% OCV (10% on the SRAMs), 27 ps setup and 8 ps
 hold uncertainty, with ideal clocks up to placement and the built tree after
@@ -154,6 +155,25 @@ figures of a full sign-off run with its own extraction.
      - -135.5
      -
      - -96.8 (FF)
+     - 0
+     - 0 (router)
+     -
+   * - `Top back end`_, third pass finished without its ECO, sign-off
+     - top
+     - GDS
+     - -135.5
+     - -14,280
+     - -139.9 (SS), -96.8 (FF)
+     - 0
+     - 2 rules (M5.AUX.3, M4.W.3)
+     - 4,952
+   * - `Top back end`_, fourth-pass ECO trial (delay cells, 10 ps), sign-off
+       of timing only
+     - top
+     - detailed route
+     - -184.1
+     - -30,900
+     - -91.0 (SS), -87.1 (FF)
      - 0
      - 0 (router)
      -

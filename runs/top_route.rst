@@ -265,3 +265,127 @@ first run was most likely still in those iterations. The next step is to
 let it finish and read its congestion report, and a tree that needs less
 trim at the top, which would also cut the hold buffers that crowd the
 spine.
+
+Third pass finished, and the ECO trials
+---------------------------------------
+
+The third pass's routed database was finished without an ECO: ``make
+TOP_ECO=0`` copies it as the ECO stage's output, and the finishing stage
+(filler, final netlist and extraction) and the GDS stream ran on it by hand
+with make's commands (thread count 4 for finishing, which places filler and
+extracts alone). The routed database is the third pass's (flow of commit
+d049274); finishing and the stream ran with the flow of commit 344e4d6. This
+is the top's final database, GDS and full sign-off run (``signoff run -j 6
+signoff/pcd_top.toml --record``).
+
+The first stream placed the three mirrored slices 104 um off their places:
+KLayout resolves a relative LEF path from the DEF's folder and dropped the
+slice's LEF with only a warning, so the slices came in as macros of no size.
+Sign-off's LVS caught it (six cells differ between the GDS and the
+database). The stream now takes absolute paths, stops on a missing view,
+and stops when a slice's outline does not start where the DEF places it
+(seen failing on the old path, where it reported the three mirrored
+slices). That run was
+stopped and the full run repeated on the corrected GDS.
+
+The sign-off run on the final top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, grid, size, structure, design, equiv, crossings,
+       macros, bench (16 runs), coverage, gatesim (24 of 24)
+     - pass
+   * - routing, parasitics, corners, lvs (metal and vias traced to the
+       cells' pins, the slices to their pins), power (170.1 mW at TT on the
+       workload, each slice at its own run's 38.5 mW), ir (1.38% on VSS,
+       1.26% on VDD, limit 2%), sdc, constrained, exceptions
+     - pass (the checks themselves; the run lists them as failed only
+       because their pending rows had nothing left to cover, and the rows
+       are now removed)
+   * - coverage
+     - 99.5% of lines and 99.1% of branches
+   * - slack
+     - setup -135.5 ps at SS (391 of 14,614 endpoints, the hub's
+       ``product_rho`` into ``rho_symbol``); hold -139.9 ps at SS, -112.3
+       ps at TT, -96.8 ps at FF (795, 1,147 and 1,594 endpoints)
+   * - clocks
+     - port skew 76.0 ps at SS, 70.2 ps at TT, 66.6 ps at FF (limit 44.4
+       ps); clock slew 171.7 ps at TT on 125 pins of the hub's
+       ``rho_symbol`` registers (limit 60 ps)
+   * - electrical
+     - 160 data pins over 320 ps of slew at SS (the hub's ``res_data``
+       registers, worst 763 ps)
+   * - drc (145 of the die's 725 windows)
+     - M5.AUX.3, 39,173 markers (M5 may not bend) along the whole spine;
+       M4.W.3, 924 markers inside the slices
+
+Both DRC rules trace to supply vias. The spine's M5 straps are 0.12 um
+wide, and the VIA45 arrays that land the rails on them are 0.13 um wide on
+M5, so each landing leaves a 5 nm notch on both sides of the strap, which
+the deck reads as a bend; the slice's straps are 0.216 um and have none.
+The M4.W.3 markers lie inside the slices, in slice coordinates x 0 to 45
+um and y 50 to 120 um, on the 0.216 x 0.096 um vias where the slice's M5
+straps land on the SRAMs' M4 rails: 0.096 um is four times M4's minimum
+width, and the rule bars an even multiple. The slice's own sign-off run
+drew 36 of its 154 windows and met none of them (see below). Both need a
+new grid: M5 straps at least as wide as their vias at the top, and a
+single-row or odd-height via onto the SRAM rails in the slice.
+
+Two causes stand out in the paths.
+
+- The channel loader's entry counts (54 registers) sit behind three clock
+  gates whose enable synthesis tied high, since the counts load, count down
+  or reset in every cycle. OpenSTA passes no rising edge through a gate whose
+  enable is held at 1, so the flow's tree trim, repair and ECO never timed
+  them ("no rising core_clk edge" in the tree's log), while sign-off does:
+  behind a 16-stage delay chain that the tree builder added, they clock at
+  797 ps at SS against 608 ps for the scheduler register that feeds one of
+  them, the worst hold path of the run.
+- The other hold misses lie between top registers whose 450 ps of trim is
+  built from different cells (BUFx2 push and trim chains, the tree
+  builder's BUFx12 delay chains), balanced at the slow corner on placement
+  estimates. The corners part them: the worst FF path has its launch 115 ps
+  ahead of its capture.
+
+The resizer's hold count (RSZ-0032) counts places, not cells: the third
+pass's repair after the tree reported 4,626 and left 6,796 hold cells in the
+database, and its first ECO reported 5,393 and added 12,638. The figures
+below are cell counts read from the databases.
+
+Fourth-pass trials, each from the third pass's databases, none of which
+became the top's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - the tied gates removed before the tree (their registers on the tree)
+     - 1,732 trim buffers against 2,044; the repair after the tree ran out
+       of hold buffers (RSZ-0060 at 5,886 reported, hold -21 ps left), so
+       the pass stopped there
+   * - ECO with the kit's delay cells (HB1xp67 to HB4xp67) at a 20 ps
+       hold margin
+     - 7,317 HB4xp67 in place of 12,638 BUFx2; the reroute's global route
+       ended with 22,559 overflow after 10 extra iterations (-allow_congestion),
+       46% of the resources used against 35% in the routing stage, and was
+       stopped in detailed routing
+   * - the same at a 10 ps margin, with each tied gate made a BUFx12 on its
+       nets so that the flow times its registers
+     - 3,056 HB4xp67; global route converged, detailed routing 0 markers
+       after 7 passes (29 minutes, thread count 8); sign-off ``--only
+       slack,clocks,electrical``: setup -184.1 ps at SS (645 endpoints,
+       ``sym_tdata[102]`` into the symbol queue), hold -91.0 ps at SS and
+       -87.1 ps at FF (378 and 1,262 endpoints), port skew 78.9 ps, clock
+       slew 217.3 ps at TT (160 pins), 336 slew and 2 capacitance misses
+
+The ECO reroutes every signal net, the clock tree's too, so the arrivals
+that it repaired against move: its own view read setup -89.9 ps and hold
+within the margin, sign-off after the reroute -184.1 ps and -91.0 ps. The
+top's default is therefore ``TOP_ECO=0``; the ECO script keeps the trial's
+settings for ``TOP_ECO=1``. An ECO that keeps the clock nets' wires, and a
+tree whose trim is built from one cell and balanced at both corners, are the
+next steps.

@@ -8,24 +8,26 @@ sign bit on I and Q for each antenna. Four hardened antenna slices
 that holds the hub, the scheduler, the symbol and sign queues and the APB
 registers (`pcd_top`).
 
-<img src="runs/pcd_slice_final.png" width="320" alt="pcd_slice routed, metal layers">
+<img src="runs/pcd_slice_final.png" width="320" alt="pcd_slice routed, metal layers"> <img src="runs/pcd_top_final.png" width="320" alt="pcd_top routed with its four slices, metal layers">
 
-The slice is routed to GDS. Its fifth run passes sign-off on routing, DRC,
-LVS, clocks, hold, equivalence, the netlist simulations, mutants, coverage,
-power and IR drop, and misses setup by 39.2 ps on the step unit's one-cycle
-multiply. The RTL is frozen (runs: RTL freeze). The top is routed on the slice's
-views with no marker, now that every slice pin lies on the top's M6 tracks
-(runs: Top back end); its ECO's reroute was stopped in global route, so its
-GDS and full sign-off run are still to come. The design is **not
-signed off**: `signoff/pending` lists every open check with its figure and
-cause.
+Both levels are routed to GDS and have had full sign-off runs. The slice's
+fifth run passes sign-off on routing, DRC, LVS, clocks, hold, equivalence,
+the netlist simulations, mutants, coverage, power and IR drop, and misses
+setup by 39.2 ps on the step unit's one-cycle multiply. The top, finished
+from its routed database without an ECO (`make TOP_ECO=0`, the default),
+passes routing, LVS, equivalence, the netlist simulations, coverage, power
+(170.1 mW) and IR drop (1.38%), and misses DRC on two supply-via rules,
+setup by 135.5 ps, hold by 139.9 ps at SS and 96.8 ps at FF, port skew,
+clock slew and data slew (runs: Top back end).
+The RTL is frozen (runs: RTL freeze). The design is **not signed off**:
+`signoff/pending` lists every open check with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup -39.2 ps (16 endpoints, step unit), hold +9.8 ps at FF; top, routed before its ECO: setup -135.5 ps, hold -97 ps at FF | runs: Slice routing, run 5; Top back end, third pass |
-| top clock | slices' registers with the top's registers | 613 against 633 ps at SS, 372 against 368 ps at FF (after the tree); 4,626 hold buffers | runs: Top back end, third pass |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup -39.2 ps (16 endpoints, step unit), hold +9.8 ps at FF; top: setup -135.5 ps (391 endpoints), hold -139.9 ps at SS, -96.8 ps at FF (1,594 endpoints) | runs: Slice routing, run 5; Top back end, third pass finished |
+| top clock | slices' registers with the top's registers | 613 against 633 ps at SS, 372 against 368 ps at FF (after the tree, estimates); sign-off on the final top: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60); 6,796 hold cells after the tree | runs: Top back end, third pass finished |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
 | lanes | 4 to 8 | 4 | runs: Trial synthesis |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four | `tests/roundtrip` |
@@ -33,13 +35,13 @@ cause.
 | top cells (estimate) | 11,000 | 20,114 synthesized | runs: Trial synthesis |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
-| SLVT share | at most 35% of cells | slice 10.5% routed (run 5), top 1.0% placed | `make cell-mix`, `make check-floorplan` |
+| SLVT share | at most 35% of cells | slice 10.5% (run 5), top 3.5% (final) | `make cell-mix` |
 | slice clock | skew and port skew within sign-off's limits | sign-off clocks check passes (run 5); flow extraction: mean 475 ps, skew 76 ps at SS | runs: Slice routing, run 5 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
-| scan shift | every chain shifts through | slice: 8 chains on the routed netlist of run 5; top: 48 chains on the routed netlist before its ECO | `make scan-shift` |
-| idle power | at most 15% of full load | 1.51% (routed top before its ECO, TT extraction) | runs: Top back end, third pass |
-| static IR drop | 1% slice, 2% top | slice passes (run 5) at 38.5 mW | runs: Slice routing, run 5 |
-| coverage | at least 90% of lines and branches | 100% and 100% (slice) | sign-off coverage |
+| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 5); top: 48 chains (final netlist) | `make scan-shift` |
+| idle power | at most 15% of full load | 1.51% (4.1 of 271.4 mW, final top, TT extraction) | `make idle-ratio`; runs: Top back end, third pass finished |
+| static IR drop | 1% slice, 2% top | slice passes (run 5) at 38.5 mW; top 1.38% at 170.1 mW (final) | sign-off ir; runs: Slice routing, run 5; Top back end, third pass finished |
+| coverage | at least 90% of lines and branches | 100% and 100% (slice); 99.5% and 99.1% (top) | sign-off coverage |
 
 ## Running
 
