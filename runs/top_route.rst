@@ -322,17 +322,44 @@ The sign-off run on the final top:
      - M5.AUX.3, 39,173 markers (M5 may not bend) along the whole spine;
        M4.W.3, 924 markers inside the slices
 
+The finishing stage's own clock report (``make clock-figures``, the flow's
+extraction, the project's script) gives the top's register insertion delay
+and skew: 628.1 to 747.4 ps at SS (mean 670.2 ps, skew 119.3 ps) and 354.6
+to 453.6 ps at FF (mean 389.5 ps, skew 99.0 ps), over 6,205 registers. The
+54 registers behind the tied gates are not among them, since the flow's
+timer sees no clock there; with them, in the fourth-pass trial whose ECO
+made the gates buffers, the skew read 189.6 ps at SS.
+
+The top's hand-off views were written from the final database with make's
+commands, by hand: the abstract and Liberty at SS, FF and TT, one corner a
+session (58, 43 and 44 s), and the constraints of each mode (``func``,
+``shift``). The project's own checks on the final netlists: scan shift
+through all 48 chains, idle ratio 1.51% (4.1 of 271.4 mW), SLVT share 3.5%
+(utilization 92.2% counting the slices as macros), and flat timing with
+setup -135.5 ps inside the hub and -93.8 ps across a boundary, hold -99.6
+ps at SS and -87.1 ps at FF from the slices' ``psum_data`` into the hub,
+and shift hold -9.2 ps at FF inside the top. Flat timing, like the flow,
+sees no clock behind the tied gates below, so its worst hold is milder than
+sign-off's.
+
 Both DRC rules trace to supply vias. The spine's M5 straps are 0.12 um
 wide, and the VIA45 arrays that land the rails on them are 0.13 um wide on
 M5, so each landing leaves a 5 nm notch on both sides of the strap, which
 the deck reads as a bend; the slice's straps are 0.216 um and have none.
 The M4.W.3 markers lie inside the slices, in slice coordinates x 0 to 45
 um and y 50 to 120 um, on the 0.216 x 0.096 um vias where the slice's M5
-straps land on the SRAMs' M4 rails: 0.096 um is four times M4's minimum
-width, and the rule bars an even multiple. The slice's own sign-off run
-drew 36 of its 154 windows and met none of them (see below). Both need a
-new grid: M5 straps at least as wide as their vias at the top, and a
-single-row or odd-height via onto the SRAM rails in the slice.
+straps land on the SRAMs' M4 rails; the rule flags vertical M4 edges whose
+length is an even multiple of 24 nm, up to 480 nm. At the top the SRAMs inside the slice's GDS have
+neither layout nor pins, so each via's M4 pad stands alone. The slice's own
+DRC, where its SRAMs stand as their LEF pins, shows no M4.W.3 marker in its
+default draw nor in a second one (``--only drc --seed 2``, 36 of 154
+windows, 464 markers of unjudged rules over the SRAM area, so that draw
+covered it). Whether the top's markers would stand against real SRAM
+layouts was not settled.
+
+The M5 fix is a new top grid with M5 straps at least as wide as their vias; the M4 markers
+would go with vias onto the SRAM rails of an odd multiple of M4's minimum
+height, a slice change.
 
 Two causes stand out in the paths.
 
