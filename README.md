@@ -58,7 +58,12 @@ check, each of the project's own gates also on an input that must fail.
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views, runs the sign-off command at both levels and then the
 project's own checks, and fails at the end if any part failed. It takes a
-few hours and runs outside CI. `make handoff` writes the hand-off views
+few hours and runs outside CI. The top is finished from its routed
+database (`TOP_ECO=0`, the default); `TOP_ECO=1` runs the ECO stage on
+extracted wires, whose full reroute read worse timing at sign-off in its
+trial (runs: Top back end). `make signoff` has not yet been run end to
+end from a clean checkout: the recorded layouts were built stage by stage,
+the top's last stages by hand with make's commands (runs: Top back end). `make handoff` writes the hand-off views
 alone into `build/handoff/LEVEL/`: GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, extracted SPEF and the constraints of each mode.
 
