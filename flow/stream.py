@@ -31,21 +31,61 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-layout = pya.Layout()
-layout.read(os.path.join(out, "final.def"), options)
-top_index = layout.cell(level).cell_index()
-
-# Cell outlines from the LEF give way to the cells' own layouts.
-for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
-        cell.clear()
-for name in gds_files:
-    layout.read(name)
-
 for name in lef_files + gds_files:
     if not os.path.isfile(name):
         print(f"[ERROR] missing {name}")
         sys.exit(1)
+
+layout = pya.Layout()
+layout.read(os.path.join(out, "final.def"), options)
+top_index = layout.cell(level).cell_index()
+
+# Cell outlines from the LEF give way to the cells' own layouts. The DEF's
+# via cells take the level's name: a hardened block's GDS may hold a via of
+# the same name and another shape (the slice's VIA45_1_2_58_58 is 0.13 um
+# wide on M5, the top's 0.12 um), and reading it merged the two by name, so
+# that every landing on the top's 0.12 um M5 straps left a 5 nm notch
+# (39,173 M5.AUX.3 markers at sign-off).
+for cell in layout.each_cell():
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{level}_{cell.name}"
+    else:
+        cell.clear()
+
+
+def signature(source, cell):
+    """Shapes and instances of a cell in microns, for comparing cells by name."""
+    items = []
+    for index in source.layer_indexes():
+        info = source.get_info(index)
+        for shape in cell.shapes(index).each():
+            geometry = shape.dtext if shape.is_text() else shape.dpolygon
+            items.append(f"{info.layer}/{info.datatype} {geometry}")
+    for instance in cell.each_inst():
+        items.append(f"{instance.cell.name} {instance.dcplx_trans}")
+    return sorted(items)
+
+
+# A cell that a GDS brings in must not meet a cell of the same name and other
+# shapes from an earlier file, since reading merges them.
+errors = 0
+for name in gds_files:
+    incoming = pya.Layout()
+    incoming.read(name)
+    for cell in incoming.each_cell():
+        if not layout.has_cell(cell.name):
+            continue
+        known = layout.cell(cell.name)
+        if known.is_empty() and known.child_instances() == 0:
+            continue
+        if signature(incoming, cell) != signature(layout, known):
+            print(f"[ERROR] {os.path.basename(name)} holds a cell {cell.name} that differs from one read before")
+            errors += 1
+    layout.read(name)
+if errors:
+    sys.exit(1)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
@@ -53,7 +93,6 @@ top = merged.create_cell(level)
 top.copy_tree(layout.cell(level))
 
 # The fakerams are abstracts with no layout, and sign-off takes them as black boxes.
-errors = 0
 for cell in merged.each_cell():
     if cell.is_empty() and not cell.name.startswith("fakeram_"):
         print(f"[ERROR] cell {cell.name} has no layout")
@@ -85,7 +124,7 @@ if level == "pcd_top":
         print(f"[ERROR] {name} is not at its place {corner[0] / def_dbu} {corner[1] / def_dbu} um")
         errors += 1
 
-vias = sum(1 for cell in merged.each_cell() if cell.name.startswith("VIA_"))
+vias = sum(1 for cell in merged.each_cell() if cell.name.startswith(f"{level}_VIA_"))
 print(f"[INFO] {merged.cells()} cells, {vias} via cells")
 if vias == 0:
     print("[ERROR] no via cells: the DEF's vias were lost")
