@@ -165,7 +165,7 @@ figures of a full sign-off run with its own extraction.
      - -14,280
      - -139.9 (SS), -96.8 (FF)
      - 0
-     - 2 rules (M5.AUX.3, M4.W.3)
+     - 1 rule (M4.W.3)
      - 4,952
    * - `Top back end`_, fourth-pass ECO trial (delay cells, 10 ps), sign-off
        of timing only

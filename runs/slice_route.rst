@@ -288,3 +288,12 @@ to close the path by clock skew (a gradient lead, then tau and decrement
 added, then the trim sized by load), and none held after extraction. What
 remains is a second pipeline stage in the step unit, which after RTL freeze
 is an ECO.
+
+Run 5's GDS was streamed again after the stream began to give each level's
+via cells the level's name (commit 95e1884; the slice's via
+``VIA45_1_2_58_58`` had merged by name with the top's of another shape).
+Only the via cells' names changed. The full sign-off run on it (``signoff
+run -j 6 signoff/pcd_slice.toml --record``) is SIGNOFF OPEN: 26 checks
+pass, slack stays open on the step unit (-39.2 ps), and its figures in
+runs/signoff.csv are unchanged. A second DRC draw (``--only drc --seed 2``)
+also passes.

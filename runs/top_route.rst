@@ -319,8 +319,8 @@ The sign-off run on the final top:
      - 160 data pins over 320 ps of slew at SS (the hub's ``res_data``
        registers, worst 763 ps)
    * - drc (145 of the die's 725 windows)
-     - M5.AUX.3, 39,173 markers (M5 may not bend) along the whole spine;
-       M4.W.3, 924 markers inside the slices
+     - M4.W.3, 924 markers inside the slices (a first run also had 39,173
+       M5.AUX.3 markers along the spine, from the stream; see below)
 
 The finishing stage's own clock report (``make clock-figures``, the flow's
 extraction, the project's script) gives the top's register insertion delay
@@ -342,10 +342,22 @@ and shift hold -9.2 ps at FF inside the top. Flat timing, like the flow,
 sees no clock behind the tied gates below, so its worst hold is milder than
 sign-off's.
 
-Both DRC rules trace to supply vias. The spine's M5 straps are 0.12 um
-wide, and the VIA45 arrays that land the rails on them are 0.13 um wide on
-M5, so each landing leaves a 5 nm notch on both sides of the strap, which
-the deck reads as a bend; the slice's straps are 0.216 um and have none.
+The M5.AUX.3 markers (M5 may not bend) came from the GDS stream, not from
+the grid. The slice's via cell ``VIA45_1_2_58_58`` is 0.13 um wide on M5
+and the top's 0.12 um, and reading the slice's GDS into the top merged the
+two cells by name, so every landing on the top's 0.12 um M5 straps gained a
+5 nm notch on both sides. The stream now gives the DEF's via cells the
+level's name and stops when a GDS brings a cell that differs from a
+same-named one read before (commit 95e1884; seen failing with the renaming
+left out). Both GDS files were streamed again (the slice's only renames its
+via cells), and both levels' full sign-off runs were repeated: the slice's
+is SIGNOFF OPEN with 26 checks passed and only slack open, the top's has no
+M5.AUX.3 marker. That top run went alongside the slice's, whose start
+empties the slice's sign-off folder, and its power check counted the slices
+at nothing (16.0 mW in all); the top's run was therefore made once more after
+the slice's had ended, and its figures are the ones given here and recorded
+in runs/signoff.csv.
+
 The M4.W.3 markers lie inside the slices, in slice coordinates x 0 to 45
 um and y 50 to 120 um, on the 0.216 x 0.096 um vias where the slice's M5
 straps land on the SRAMs' M4 rails; the rule flags vertical M4 edges whose
@@ -357,9 +369,8 @@ windows, 464 markers of unjudged rules over the SRAM area, so that draw
 covered it). Whether the top's markers would stand against real SRAM
 layouts was not settled.
 
-The M5 fix is a new top grid with M5 straps at least as wide as their vias; the M4 markers
-would go with vias onto the SRAM rails of an odd multiple of M4's minimum
-height, a slice change.
+The M4 markers would go with vias onto the SRAM rails of an odd multiple
+of M4's minimum height, a slice change.
 
 Two causes stand out in the paths.
 

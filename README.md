@@ -16,7 +16,8 @@ the netlist simulations, mutants, coverage, power and IR drop, and misses
 setup by 39.2 ps on the step unit's one-cycle multiply. The top, finished
 from its routed database without an ECO (`make TOP_ECO=0`, the default),
 passes routing, LVS, equivalence, the netlist simulations, coverage, power
-(170.1 mW) and IR drop (1.38%), and misses DRC on two supply-via rules,
+(170.1 mW) and IR drop (1.38%), and misses DRC on one supply-via rule
+inside the slices,
 setup by 135.5 ps, hold by 139.9 ps at SS and 96.8 ps at FF, port skew,
 clock slew and data slew (runs: Top back end).
 The RTL is frozen (runs: RTL freeze). The design is **not signed off**:
