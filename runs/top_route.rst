@@ -288,7 +288,10 @@ and stops when a slice's outline does not start where the DEF places it
 slices). That run was
 stopped and the full run repeated on the corrected GDS.
 
-The sign-off run on the final top:
+The sign-off run on the final top, as repeated on the restreamed GDS (see
+below), is SIGNOFF OPEN: 24 checks pass, and drc, slack, clocks, electrical
+and levels (the slice's run is open on slack) are open, each under its
+pending row.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +304,8 @@ The sign-off run on the final top:
    * - routing, parasitics, corners, lvs (metal and vias traced to the
        cells' pins, the slices to their pins), power (170.1 mW at TT on the
        workload, each slice at its own run's 38.5 mW), ir (1.38% on VSS,
-       1.26% on VDD, limit 2%), sdc, constrained, exceptions
-     - pass (the checks themselves; the run lists them as failed only
-       because their pending rows had nothing left to cover, and the rows
-       are now removed)
+       1.26% on VDD, limit 2%), sdc, constrained, exceptions, rtl, mutants
+     - pass
    * - coverage
      - 99.5% of lines and 99.1% of branches
    * - slack
