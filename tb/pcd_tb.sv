@@ -68,7 +68,7 @@ module pcd_tb;
   typedef enum int {CORE_RUN, CORE_RESET, CORE_RELEASE} core_phase_t;
   typedef enum int {COMMIT_NONE, COMMIT_PENDING, COMMIT_DISTURBED} commit_state_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_ONE} ready_mode_t;
-  typedef enum int {APB_IDLE, APB_RESET, APB_SETUP, APB_ACCESS} apb_state_t;
+  typedef enum int {APB_IDLE, APB_RESET, APB_DELAY, APB_SETUP, APB_ACCESS} apb_state_t;
 
   // Ports
   logic clk;
@@ -160,9 +160,11 @@ module pcd_tb;
   logic [31:0] apb_request_data;
   int apb_request_reset;
   bit apb_request_access;
+  int apb_request_delay;
   logic [31:0] apb_read_data;
   bit apb_read_error;
   int apb_reset_left;
+  int apb_delay_left;
   int apb_waited;
   bit apb_judged;
   bit apb_held;
@@ -236,6 +238,9 @@ module pcd_tb;
   int sign_wait;
   int beat_wait;
   int chl_stall_run;
+
+  // Commit times within a vector's period, in the sweep over vector starts
+  bit commit_marks [1024];
 
   // Reporting
   function automatic void fail(input string message);
@@ -646,13 +651,21 @@ module pcd_tb;
         apb_reset_left--;
         if (apb_reset_left == 0) begin
           apb_rst_n <= 1'b1;
-          if (apb_request_access) begin
+          if (apb_request_access && apb_request_delay > 0) begin
+            apb_delay_left = apb_request_delay;
+            apb_state = APB_DELAY;
+          end else if (apb_request_access) begin
             apb_setup();
           end else begin
             apb_done = 1'b1;
             apb_state = APB_IDLE;
           end
         end
+      end
+      APB_DELAY: begin
+        apb_delay_left--;
+        if (apb_delay_left == 0)
+          apb_setup();
       end
       APB_SETUP: begin
         apb_penable <= 1'b1;
@@ -853,19 +866,22 @@ module pcd_tb;
     apb_request_data = wdata;
     apb_request_reset = 0;
     apb_request_access = 1'b1;
+    apb_request_delay = 0;
     apb_request_wait();
     rdata = apb_read_data;
     error = apb_read_error;
   endtask
 
-  // APB reset of the given length, and an access in the first cycle after it if asked
-  task automatic apb_reset_access(input int cycles, input bit access, input logic [11:0] address,
+  // APB reset of the given length, and if asked a read whose setup phase is
+  // the given cycle after apb_rst_n rises (0 for the first cycle)
+  task automatic apb_reset_access(input int cycles, input bit access, input int delay, input logic [11:0] address,
                                   output logic [31:0] rdata, output bit error);
     apb_request_address = address;
     apb_request_write = 1'b0;
     apb_request_data = '0;
     apb_request_reset = cycles;
     apb_request_access = access;
+    apb_request_delay = delay;
     apb_request_wait();
     rdata = apb_read_data;
     error = apb_read_error;
@@ -990,7 +1006,7 @@ module pcd_tb;
   task automatic apb_reset(input int cycles);
     logic [31:0] rdata;
     bit error;
-    apb_reset_access(cycles, 1'b0, 12'h000, rdata, error);
+    apb_reset_access(cycles, 1'b0, 0, 12'h000, rdata, error);
   endtask
 
   task automatic wait_core_running();
@@ -1012,15 +1028,15 @@ module pcd_tb;
     @(negedge clk);
   endtask
 
-  // Power-up: both resets from time zero, the core's held for core_cycles
-  task automatic power_up(input int core_cycles);
+  // Power-up: both resets from time zero, held for the given cycles of their clocks
+  task automatic power_up(input int core_cycles, input int apb_cycles = APB_RESET_CYCLES + 1);
     fork
       begin
         repeat (core_cycles) @(negedge clk);
         rst_n = 1'b1;
       end
       begin
-        repeat (APB_RESET_CYCLES + 1) @(posedge apb_clk);
+        repeat (apb_cycles) @(posedge apb_clk);
         apb_rst_n <= 1'b1;
       end
     join
@@ -1498,6 +1514,159 @@ module pcd_tb;
     // STATUS lag and busy bits once idle
     wait_apb_cycles(4);
     expect_status(32'h0000_0007, 32'h0000_007F, "idle after traffic");
+
+    commit_between_starts();
+  endtask
+
+  // Widest gap between marked commit times on a circle of the given period,
+  // and the time in its middle
+  function automatic int widest_commit_gap(input int period, output int middle);
+    int first_mark;
+    int previous;
+    int widest;
+    first_mark = -1;
+    previous = -1;
+    widest = 0;
+    middle = 0;
+    for (int time_index = 0; time_index < period; time_index++) begin
+      if (commit_marks[time_index]) begin
+        if (previous < 0) begin
+          first_mark = time_index;
+        end else if (time_index - previous > widest) begin
+          widest = time_index - previous;
+          middle = previous + widest / 2;
+        end
+        previous = time_index;
+      end
+    end
+    if (previous < 0)
+      return period;
+    if (first_mark + period - previous > widest) begin
+      widest = first_mark + period - previous;
+      middle = (previous + widest / 2) % period;
+    end
+    return widest;
+  endfunction
+
+  // Two vectors one phase apart that ran on different sets, each set giving
+  // both vectors other signs than the other one
+  function automatic bit split_pair(input int number);
+    parameter_set_t set_first;
+    parameter_set_t set_second;
+    if (vector_set_index[number] < 0 || vector_set_index[number + 1] < 0)
+      return 1'b0;
+    set_first = parameter_sets[vector_set_index[number]];
+    set_second = parameter_sets[vector_set_index[number + 1]];
+    return set_first != set_second
+        && expected_signs(number, set_first) != expected_signs(number, set_second)
+        && expected_signs(number + 1, set_first) != expected_signs(number + 1, set_second);
+  endfunction
+
+  task automatic check_pairs(inout int pair, input int phase, inout int splits);
+    while (pair + 1 < output_vectors) begin
+      check(vector_out_cycle[pair + 1] - vector_out_cycle[pair] == phase,
+            $sformatf("vectors %0d and %0d of continuous traffic left %0d cycles apart, expected one phase",
+                      pair, pair + 1, vector_out_cycle[pair + 1] - vector_out_cycle[pair]));
+      if (split_pair(pair))
+        splits++;
+      pair += 2;
+    end
+  endtask
+
+  // Commits swept over the starts of two vectors one phase apart, context A's
+  // first and B's in the next slot. A vector keeps the set that was active at
+  // its start for all its iterations, so once commits have fallen within every
+  // phase of the vectors' period, some pair must have run on two sets.
+  task automatic commit_between_starts();
+    parameter_set_t sets [2];
+    int phase;
+    int round;
+    int period;
+    int tolerance;
+    int first;
+    int spacing;
+    int commits;
+    int splits;
+    int pair;
+    int widest;
+    int target;
+    int predicted;
+    int distance;
+    int apb_cycles;
+    longint origin;
+    realtime completion;
+
+    phase = 16 * scale;
+    round = 4 * phase;
+    period = 32 * phase;
+    sets[0] = '{tau: 24, beta: 72, rho: 256};
+    sets[1] = '{tau: 96, beta: 48, rho: 700};
+    commit_set(sets[0]);
+    stage_set(sets[1]);
+    wait_vectors_done();
+    wait_cycles(100);
+
+    // Slots run freely, so vectors sent at the same point of the slot sequence
+    // start in the same contexts. If two vectors sent to an idle design start
+    // in B and then A three phases later, a send one phase later puts them in
+    // A and then B.
+    origin = cycle;
+    first = accepted_vectors;
+    send_random_vector(0, 0, 0);
+    send_random_vector(0, 1, 3);
+    wait_vectors_done();
+    spacing = int'(vector_out_cycle[first + 1] - vector_out_cycle[first]);
+    if (spacing == 3 * phase)
+      origin += phase;
+    else if (spacing != phase)
+      fail($sformatf("two vectors sent to an idle design left %0d cycles apart, expected one or three phases", spacing));
+
+    // Continuous traffic from the same point of the slot sequence
+    wait_cycles(100);
+    while ((cycle - origin) % round != 0)
+      wait_cycles(1);
+    first = accepted_vectors;
+    send_random_vector(0, 0, 0);
+    send_random_vector(0, 1, 3);
+    for (int time_index = 0; time_index < period; time_index++)
+      commit_marks[time_index] = 1'b0;
+
+    // Each commit is aimed at the middle of the widest gap between the earlier
+    // ones. A write requested just after an APB edge completes three APB edges
+    // later, so its completion cycle is known beforehand, and some APB edge
+    // within each period completes it within half an APB cycle of the aim.
+    commits = 0;
+    splits = 0;
+    pair = first;
+    widest = period;
+    target = 0;
+    tolerance = int'($ceil(apb_period_ns / period_ns / 2.0));
+    while (splits == 0 && widest > phase - 3 && commits < 160) begin
+      while (accepted_vectors + sym_items.size() - output_vectors < 8)
+        send_random_vector(0, $urandom_range(1), 3);
+      do begin
+        @(posedge apb_clk);
+        completion = $realtime + 3.0 * apb_period_ns;
+        @(negedge clk);
+        predicted = int'((longint'($ceil(completion / period_ns)) - origin) % period);
+        distance = predicted > target ? predicted - target : target - predicted;
+        if (distance > period / 2)
+          distance = period - distance;
+      end while (commits > 0 && distance > tolerance);
+      reg_write(ADDR_COMMIT, 32'd1, 1'b0);
+      commit_marks[int'((cycle - origin) % period)] = 1'b1;
+      commits++;
+      wait_commit_done(apb_cycles);
+      stage_set(sets[(commits + 1) % 2]);
+      widest = widest_commit_gap(period, target);
+      check_pairs(pair, phase, splits);
+    end
+    wait_vectors_done();
+    check_pairs(pair, phase, splits);
+    $display("%0d commits over vectors one phase apart, widest gap %0d cycles, %0d pairs on two sets",
+             commits, widest, splits);
+    check(splits > 0, $sformatf("no two vectors one phase apart ran on different sets, with commits within every %0d cycles",
+                                widest));
   endtask
 
   task automatic test_extremes();
@@ -1532,7 +1701,7 @@ module pcd_tb;
   task automatic test_reset_core();
     int first;
     logic [31:0] data;
-    power_up(20);
+    power_up(CORE_RESET_CYCLES);
     read_lanes();
     for (int set = 0; set < 4; set++)
       load_set(0, set, 0);
@@ -1609,7 +1778,7 @@ module pcd_tb;
     int apb_cycles;
     logic [31:0] rdata;
     bit error;
-    power_up(20);
+    power_up(20, APB_RESET_CYCLES);
     read_lanes();
     for (int set = 0; set < 2; set++)
       load_set(0, set, 0);
@@ -1624,7 +1793,7 @@ module pcd_tb;
     wait_outputs(first + 2);
     expect_sym_ready = 1'b1;
     expect_chl_ready = 1'b1;
-    apb_reset_access(APB_RESET_CYCLES, 1'b1, ADDR_TAU, rdata, error);
+    apb_reset_access(APB_RESET_CYCLES, 1'b1, 0, ADDR_TAU, rdata, error);
     check(!error && rdata == 32'(RESET_SET.tau), $sformatf("first read after APB reset gives %h, error %0d", rdata, error));
     wait_apb_running();
     expect_staged("after APB reset");
@@ -1650,6 +1819,18 @@ module pcd_tb;
       send_random_vector(0, 0, 0);
       wait_vectors_done();
     end
+
+    // STATUS read set up in each of the first cycles after a minimum APB
+    // reset, with the core idle. Each bit reads either its reset value or the
+    // idle core's value, since the bits lag the core but take no other value.
+    wait_cycles(100);
+    for (int delay = 0; delay < 8; delay++) begin
+      apb_reset_access(APB_RESET_CYCLES, 1'b1, delay, ADDR_STATUS, rdata, error);
+      check(!error && ((rdata ^ 32'h0000_0007) & (rdata ^ 32'h0000_0006)) == 0,
+            $sformatf("STATUS read set up in cycle %0d after an APB reset gives %h, error %0d", delay, rdata, error));
+      wait_apb_running();
+    end
+
     commit_set(random_set());
     send_random_vector(0, 1, 0);
     wait_vectors_done();
@@ -1695,7 +1876,7 @@ module pcd_tb;
   task automatic test_reset_both();
     int steps;
     string names [3];
-    power_up(20);
+    power_up(CORE_RESET_CYCLES, APB_RESET_CYCLES);
     read_lanes();
     for (int set = 0; set < 3; set++)
       load_set(0, set, 0);
@@ -1736,9 +1917,9 @@ module pcd_tb;
     names = '{"core", "APB", "both"};
     for (int kind = 0; kind < 3; kind++) begin
       outcome_counts = '{0, 0, 0};
-      steps = kind == 0 ? 26 : 14;
+      steps = kind == 0 ? int'(12.0 * apb_period_ns / period_ns) : 14;
       for (int point = 0; point < steps; point++)
-        reset_in_commit(kind, kind == 0 ? 5 * point + $urandom_range(4) : point);
+        reset_in_commit(kind, point);
       $display("%s reset in a commit: %0d vectors on the reset set, %0d on the old set, %0d on the new set",
                names[kind], outcome_counts[0], outcome_counts[1], outcome_counts[2]);
       if (kind == 0)
@@ -1828,9 +2009,11 @@ module pcd_tb;
     apb_request_data = '0;
     apb_request_reset = 0;
     apb_request_access = 1'b0;
+    apb_request_delay = 0;
     apb_read_data = '0;
     apb_read_error = 1'b0;
     apb_reset_left = 0;
+    apb_delay_left = 0;
     apb_waited = 0;
     apb_low_edges = 0;
     apb_high_edges = 0;
