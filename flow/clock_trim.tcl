@@ -1,10 +1,12 @@
 # Leaf trim
-# The tree builder balances gated branches only coarsely. On the slice its
-# leaf nets spread from 372 to 458 ps at the slow corner (88.9 ps of skew),
-# and late gradient registers launching into early step-unit registers lost
-# 73 ps of setup. Each early leaf therefore gets a chain of small buffers
-# ahead of its sinks, until its mean is within 10 ps of a target 5 ps below
-# the latest leaf.
+# The tree builder balances gated branches only coarsely, and late leaves
+# launching into early ones cost setup. Each leaf that clocks more than the
+# trim window before the registers' mean gets a chain of small buffers ahead
+# of its sinks, until it is within 10 ps of the window's lower edge. Leaves
+# later than that are left alone: trimming to the latest leaf put every
+# register of the slice 60 to 90 ps later than its tree. The buffers are SLVT
+# like the tree, so that a trimmed leaf keeps its place at every corner.
+set trim_window 15.0
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -46,24 +48,9 @@ proc pin_objects {names} {
   return $pins
 }
 
-# Useful skew
-# clock_lead, where the level sets it, pairs register name patterns with the
-# time in ps at the slow corner by which their clock pins are set ahead of
-# the others. The trim and the branch push read such a pin as that much
-# later than it is, so they stop short of it by the lead.
-proc pin_lead {pin} {
-  global clock_lead
-  if {![info exists clock_lead]} { return 0.0 }
-  set inst [lindex [split $pin /] 0]
-  foreach {pattern lead} $clock_lead {
-    if {[string match $pattern $inst]} { return $lead }
-  }
-  return 0.0
-}
-
 # Registers without a rising core_clk edge (an inverted or a stopped clock)
 # are left out, and a leaf of only those reads as infinitely early.
-proc mean_arrival {pins corner {with_lead 1}} {
+proc mean_arrival {pins corner} {
   global unclocked
   set sum 0.0
   set count 0
@@ -75,7 +62,7 @@ proc mean_arrival {pins corner {with_lead 1}} {
       }
       continue
     }
-    set sum [expr {$sum + $time + ($with_lead ? [pin_lead $pin] : 0.0)}]
+    set sum [expr {$sum + $time}]
     incr count
   }
   return [expr {$count ? $sum / $count : -1e9}]
@@ -146,7 +133,7 @@ proc push_branches {net target pushed_before} {
       set name [$inst getName]
       lassign [[$inst findITerm [branch_input $inst]] getAvgXY] found x y
       for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/[branch_input $inst]] \
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name/[branch_input $inst]] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clock_push_$push_index -net_name clock_push_$push_index
         incr push_index
@@ -170,17 +157,18 @@ proc trim_leaves {root_net {floor 0.0}} {
   set means {}
   foreach net [clock_leaves $root_net] {
     set pins [leaf_sinks $net]
-    # The target follows the latest leaf as it is, leads left out.
-    set mean [mean_arrival $pins slow 0]
+    set mean [mean_arrival $pins slow]
     if {$mean < 0} continue
     lappend leaves $pins
     lappend means $mean
     foreach pin $pins { lappend weighted $mean }
   }
   set weighted [lsort -real $weighted]
-  set target [expr {max([lindex [lsort -real $means] end] - 5.0, $floor)}]
-  puts [format "cts: %d leaves, register arrivals %.1f to %.1f ps, trim target %.1f ps" \
-    [llength $leaves] [lindex $weighted 0] [lindex $weighted end] $target]
+  set register_mean [expr {[tcl::mathop::+ {*}$weighted] / [llength $weighted]}]
+  global trim_window
+  set target [expr {max($register_mean - $trim_window, $floor)}]
+  puts [format "cts: %d leaves, register arrivals %.1f to %.1f ps, mean %.1f ps, trim target %.1f ps" \
+    [llength $leaves] [lindex $weighted 0] [lindex $weighted end] $register_mean $target]
   set index 0
   global push_index
   set push_index 0
@@ -210,7 +198,7 @@ proc trim_leaves {root_net {floor 0.0}} {
       # A BUFx2 on more than eight clock pins gave up to 81 ps of slew at
       # the typical corner, over the limit of 60 ps.
       set loads [llength $pins]
-      set cell [expr {$loads > 16 ? "BUFx8_ASAP7_75t_L" : ($loads > 8 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L")}]
+      set cell [expr {$loads > 16 ? "BUFx8_ASAP7_75t_SL" : ($loads > 8 ? "BUFx4_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL")}]
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -buffer_cell $cell -load_pins [pin_objects $pins] \
           -location [list $x $y] -buffer_name clock_trim_$index -net_name clock_trim_$index

@@ -7,9 +7,7 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own and clock
 # them well before the registers that feed them. We take their clock pins off
-# here and hang each on the leaf of the register tree nearest its pin. The
-# slices stay on the macro tree, which starts them early by the insertion
-# delay in their Liberty views.
+# here and hang each on the leaf of the register tree nearest its pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[string match fakeram_* [[$inst getMaster] getName]]} {
@@ -21,18 +19,34 @@ foreach inst [$block getInsts] {
 
 # Large clock gates split by location, before the tree is built
 source $flow_dir/clock_gate_split.tcl
-if {$level eq "pcd_slice"} {
-  puts "cts: [split_clock_gates 48] clock-gate copies"
-  detailed_placement
-  # A split enable now reaches several gates across the block.
-  estimate_parasitics -placement
-  repair_design
+puts "cts: [split_clock_gates 48] clock-gate copies"
+detailed_placement
+# A split enable now reaches several gates across the block.
+estimate_parasitics -placement
+repair_design
+
+# Clock gates in the fast flavour
+# The RTL's root gate is an RVT ICGx2 and synthesis gives ICGx1 gates. At the
+# slow corner those and LVT buffers put the registers at 420 to 475 ps. The
+# root gate drives the trunk and each split gate up to 48 registers, so both
+# take a stronger SLVT cell.
+set gate_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
+  set cell [expr {[string match *u_root_gate* [$inst getName]] ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+  if {$master ne $cell} {
+    replace_cell [get_cells [$inst getName]] $cell
+    incr gate_count
+  }
 }
+puts "cts: $gate_count clock gates resized"
+detailed_placement
 
 # Tree
-# LVT buffers like the registers, with wire delay estimated on M5.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# SLVT buffers, with wire delay estimated on M5.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 
@@ -94,7 +108,7 @@ foreach entry $sram_clocks {
   set dbu [$block getDbUnitsPerMicron]
   lassign [driver_location $best] leaf_x leaf_y
   set name [[$iterm getInst] getName]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
     -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
 }
@@ -125,7 +139,7 @@ proc delay_to_mean {pins behind name} {
   set stages 0
   while {[arrival [lindex $pins 0] slow] + $behind < $mean - 8 && $stages < 40} {
     incr stages
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pins] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name $name
     estimate_parasitics -placement
@@ -134,62 +148,8 @@ proc delay_to_mean {pins behind name} {
   return $stages
 }
 
-# The step unit's decrement takes tau times the gradient in one cycle, the
-# slice's longest path: 58 ps short at global route with the gradient and
-# step-unit registers on one arrival, while the paths into the gradient
-# registers had 132 ps to spare. The gradient registers clock 40 ps early.
-# With that lead (18 ps reached), slice run 3 still missed by 9.6 ps at
-# sign-off, now from a tau register, which clocked 5 ps after the mean.
-# Extracted, the paths into the tau registers had 537 ps to spare and those
-# out of the decrement registers 32.6 ps: the tau registers get a lead of
-# 20 ps and the decrement registers clock 20 ps late (a negative lead).
-# Instance names keep the netlist's escaped brackets (tau\[6\]_reg).
-if {$level eq "pcd_slice"} {
-  set clock_lead {
-    u_adder_tree.gradient_* 40.0
-    {u_antenna_state.tau\\\[*} 20.0
-    u_step_unit.decrement_* -20.0
-  }
-}
 source $flow_dir/clock_trim.tcl
-# At the top, the slices' registers clock their own insertion delay after
-# the slice pins, and the macro tree can't reach a pin much before 100 ps.
-# The top's registers are therefore trimmed to at least the slices' register
-# arrival, and the slice pins then get whatever delay remains.
-if {$level eq "pcd_top"} {
-  foreach corner $corner_names {
-    set file [open $slice_dir/pcd_slice_insertion_$corner.txt]
-    set insertion($corner) [string trim [read $file]]
-    close $file
-  }
-  if {$insertion(slow) <= 0} {
-    error "the slice views have no clock tree: build them from the routed slice (SLICE_VIEW_STAGE=final)"
-  }
-  estimate_parasitics -placement
-  mean_clock_arrival core_clk slow
-  set floor 0.0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pcd_slice"} continue
-    set floor [expr {max($floor, [arrival [$inst getName]/clk slow] + $insertion(slow))}]
-  }
-  puts [format "cts: slice registers from %.1f ps at the slow corner" $floor]
-  set trimmed [trim_leaves [[$block findBTerm clk] getNet] $floor]
-} else {
-  set trimmed [trim_leaves [[$block findBTerm clk] getNet]]
-}
-puts "cts: $trimmed leaf trim buffers"
-if {[info exists clock_lead]} {
-  foreach {pattern lead} $clock_lead {
-    set pins {}
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
-        lappend pins [$inst getName]/CLK
-      }
-    }
-    puts [format "cts: %s, %d registers at %.1f ps for a lead of %.0f ps, register mean %.1f ps" \
-      $pattern [llength $pins] [mean_arrival $pins slow 0] $lead [mean_clock_arrival core_clk slow]]
-  }
-}
+puts "cts: [trim_leaves [[$block findBTerm clk] getNet]] leaf trim buffers"
 
 # Ungated port registers
 # The clk_en and rst_n registers of the slice sit before the root gate and
@@ -207,58 +167,67 @@ proc sinks_below {net} {
   return [lsort -unique $sinks]
 }
 
-if {$level eq "pcd_slice"} {
-  set ungated {u_control.clk_en_register_reg u_control.rst_n_register_reg}
-  set lead 30.0
-  foreach register $ungated {
-    set pin $register/CLK
-    set removed {}
-    while 1 {
-      # The mean comes first, since it brings the timing up to date.
-      set mean [mean_clock_arrival core_clk slow]
-      set time [arrival $pin slow]
-      if {$time <= $mean - $lead + 8.0} break
-      set net [[[$block findInst $register] findITerm CLK] getNet]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq "" || ![string match BUFx*_ASAP7_* [[$driver getMaster] getName]]} break
-      if {[llength [lmap sink [sinks_below $net] {expr {$sink in $ungated ? [continue] : $sink}}]]} break
-      set name [$driver getName]
-      # remove_buffers with no match would strip every buffer.
-      if {[llength [get_cells $name]] != 1} break
-      set step [expr {[arrival $name/Y slow] - [arrival $name/A slow]}]
-      if {$time - $step < $mean - $lead - 8.0} break
-      remove_buffers [get_cells $name]
-      lappend removed $name
-      estimate_parasitics -placement
+set ungated {u_control.clk_en_register_reg u_control.rst_n_register_reg}
+set lead 30.0
+foreach register $ungated {
+  set pin $register/CLK
+  set removed {}
+  while 1 {
+    # The mean comes first, since it brings the timing up to date.
+    set mean [mean_clock_arrival core_clk slow]
+    set time [arrival $pin slow]
+    if {$time <= $mean - $lead + 8.0} break
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    set stages [delay_to_mean [list $pin] $lead [string map {. _} $register]_clock_delay]
-    foreach corner $corner_names {
-      puts [format "cts: %s register mean %.1f ps, %s %.1f ps, %d buffers removed, %d delay stages" $corner \
-        [mean_clock_arrival core_clk $corner] $register [arrival $pin $corner] [llength $removed] $stages]
-    }
+    if {$driver eq "" || ![string match BUFx*_ASAP7_* [[$driver getMaster] getName]]} break
+    if {[llength [lmap sink [sinks_below $net] {expr {$sink in $ungated ? [continue] : $sink}}]]} break
+    set name [$driver getName]
+    # remove_buffers with no match would strip every buffer.
+    if {[llength [get_cells $name]] != 1} break
+    set step [expr {[arrival $name/Y slow] - [arrival $name/A slow]}]
+    if {$time - $step < $mean - $lead - 8.0} break
+    remove_buffers [get_cells $name]
+    lappend removed $name
+    estimate_parasitics -placement
+  }
+  set stages [delay_to_mean [list $pin] $lead [string map {. _} $register]_clock_delay]
+  foreach corner $corner_names {
+    puts [format "cts: %s register mean %.1f ps, %s %.1f ps, %d buffers removed, %d delay stages" $corner \
+      [mean_clock_arrival core_clk $corner] $register [arrival $pin $corner] [llength $removed] $stages]
   }
 }
 
-# Slice clock pins
-# A slice's registers clock later than its pin by the slice's own insertion
-# delay, measured on the routed slice at each corner. Each pin must lead the
-# top's registers by that much, so a slice that the macro tree clocks too
-# early gets a delay chain.
-if {$level eq "pcd_top"} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "pcd_slice"} continue
-    set name [$inst getName]
-    set stages [delay_to_mean $name/clk $insertion(slow) ${name}_clock_delay]
-    foreach corner $corner_names {
-      set registers [expr {[arrival $name/clk $corner] + $insertion($corner)}]
-      puts [format "cts: %s %s pin %.1f ps, registers %.1f ps, top mean %.1f ps, %d delay stages" \
-        $corner $name [arrival $name/clk $corner] $registers [mean_clock_arrival core_clk $corner] $stages]
-    }
-  }
+# Trunk wires
+# Nets that drive only tree cells take double width and spacing on M5 and M6,
+# for half the resistance and less coupling. Leaf nets keep the default rule,
+# since they reach the register pins on M4.
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set widths {}
+set spacings {}
+foreach name {M5 M6} {
+  set layer [$tech findLayer $name]
+  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+proc trunk_nets {net} {
+  set nets {}
+  if {![llength [leaf_sinks $net]]} { lappend nets $net }
+  foreach child [tree_children $net] {
+    set output [branch_output $child]
+    if {$output ne "NULL"} { lappend nets {*}[trunk_nets $output] }
+  }
+  return $nets
+}
+set trunks [trunk_nets [[$block findBTerm clk] getNet]]
+foreach net $trunks { $net setNonDefaultRule $trunk_rule }
+puts "cts: [llength $trunks] trunk nets on the double-width rule"
+
 detailed_placement
 global_connect
 

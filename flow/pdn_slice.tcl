@@ -32,4 +32,35 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# SRAM rail vias
+# pdngen fills the SRAM's 0.096 um M4 rail with its via's M4 pad. Where the
+# SRAM's own rail is not drawn, as in the top's GDS, that pad alone breaks
+# the rule against M4 heights that are even multiples of 24 nm (M4.W.3), so
+# the rail vias take one cut row and a 0.072 um pad.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set rail_vias 0
+foreach via [[ord::get_db_block] getVias] {
+  if {![$via hasParams]} continue
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] ne "V4"} continue
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4" && [$box getDY] == round(0.096 * $dbu)} {
+      $params setNumCutRows 1
+      $params setYBottomEnclosure [expr {round(0.024 * $dbu)}]
+      $params setYTopEnclosure 0
+      $via setViaParams $params
+      incr rail_vias
+      break
+    }
+  }
+}
+if {!$rail_vias} { error "no SRAM rail via found" }
+foreach via [[ord::get_db_block] getVias] {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4" && [$box getDY] % round(0.048 * $dbu) == 0} {
+      error "via [$via getName] has an M4 pad [expr {[$box getDY] / double($dbu)}] um high"
+    }
+  }
+}
+
 write_db $out/pdn.odb

@@ -85,6 +85,29 @@ proc load_checkpoint {name} {
 proc read_flow_constraints {} {
   global constraints_dir level
   read_sdc $constraints_dir/${level}_flow.sdc
+  check_register_clocks
+}
+
+# Registers that no clock edge reaches
+# OpenSTA passes no rising edge through an ICG whose enable is tied high, and
+# its registers then drop out of every timing step without a message.
+proc check_register_clocks {} {
+  set missing {}
+  foreach pin [all_registers -clock_pins] {
+    foreach edge {rise fall} {
+      if {[string match *INF* [get_property $pin arrival_max_$edge]]} {
+        lappend missing [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {[llength $missing]} {
+    foreach pin [lrange $missing 0 9] {
+      puts "Error: no clock edge reaches $pin"
+    }
+    puts "Error: [llength $missing] register clock pins have no clock edge"
+    exit 1
+  }
 }
 
 # Timing summary of a stage

@@ -89,6 +89,34 @@ if {$level eq "pcd_top"} {
 }
 opt_clean -purge
 
+# Clock gates with a constant enable
+# clockgate runs before ABC, so an enable that only ABC finds constant keeps
+# its gate. A gate held on would leave its registers untimed in OpenSTA, which
+# passes no rising edge through an ICG with ENA tied high, so the gate is
+# removed and its registers take the gate's clock. A gate held off is an error.
+set gates [tee -q -s result.string select -list $level/t:ICGx1_ASAP7_75t_L]
+set handle [open $out/synth_tied_gates.txt w]
+foreach gate [split [string trim $gates] "\n"] {
+  set cell [lindex [split $gate /] 1]
+  set text [tee -q -s result.string dump $level/$cell]
+  if {![regexp {connect \\ENA (\S+)} $text -> enable]} {
+    error "clock gate $cell has no enable"
+  }
+  if {![regexp {^1'[01x]$} $enable]} continue
+  if {$enable ne "1'1"} {
+    error "clock gate $cell is held off ($enable)"
+  }
+  regexp {connect \\CLK (\S+)} $text -> clock
+  regexp {connect \\GCLK (\S+)} $text -> gated
+  puts $handle "$cell $gated $clock"
+  delete $level/$cell
+  yosys cd $level
+  connect -set $gated $clock
+  yosys cd ..
+}
+close $handle
+opt_clean -purge
+
 # Scan enable of the inferred gates
 set gates [tee -q -s result.string select -list $level/t:ICGx1_ASAP7_75t_L]
 yosys cd $level

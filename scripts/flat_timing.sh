@@ -80,7 +80,7 @@ for session in "${sessions[@]}"; do
   read -r mode corner <<< "$session"
   log=$out/${mode}_$corner.log
   grep -h '^FLAT clocks' "$log" | sed "s/^FLAT/FLAT $mode $corner/" >> "$summary" || true
-  if grep -q -E '^Error|^\[ERROR|Segmentation|Killed' "$log"; then
+  if grep -q -E '^Error|^\[ERROR|^FLAT FAIL|Segmentation|Killed' "$log"; then
     echo "FLAT FAIL: $mode $corner session failed, see $log" | tee -a "$summary"
     failed=1
   fi

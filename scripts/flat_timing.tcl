@@ -46,9 +46,33 @@ if {$top_spef ne ""} {
   puts "FLAT clocks ideal, no parasitics"
 }
 read_sdc $constraints_dir/pcd_top_$mode.sdc
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# and shift mode holds both: SE through scan_en, and ENA of the slices' root
+# gates through test_mode. A shift session therefore times with both ports
+# free, which covers every shift path and some functional ones, at the shift
+# period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 if {$top_spef ne ""} {
   set_propagated_clock [all_clocks]
   read_parasitics
+}
+
+# Registers that no clock edge reaches, such as those behind a clock gate
+# with its enable tied high, would drop out of the report unseen.
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  foreach edge {rise fall} {
+    if {[string match *INF* [get_property $pin arrival_max_$edge]]} {
+      if {[incr unclocked] <= 10} { puts "FLAT FAIL: no clock edge reaches [get_full_name $pin]" }
+      break
+    }
+  }
+}
+if {$unclocked} {
+  puts "FLAT FAIL: $unclocked register clock pins have no clock edge"
+  exit 1
 }
 
 # Paths that cross a slice boundary
