@@ -365,7 +365,7 @@ edge at which the slice's input register takes ``ctl_valid``, ``psum_valid``
 is high after edge 21 (37 with 4 lanes) of a forward command, the residual of
 that pass must be in the slice's residual register by edge 2 of the
 context's backward command (edge 34 of the forward one with 8 lanes, 66 with
-4), and ``sign_valid`` is high after edge 25 (41) of a
+4), and ``sign_valid`` is high after edge 26 (42) of a
 last-iteration backward command. ``res_valid`` loads the residual register of
 ``res_context``. The top drives it in the sixth cycle after the cycle in which
 ``psum_valid`` is high, so the slice's residual register takes it at the

@@ -186,23 +186,32 @@ slot command (edge 0). For antenna k of the phase (LANES = 8):
      - g[k] register
    * - 7 + k
      -
-     - tau g register
+     - tau g partial-product registers
    * - 8 + k
      -
-     - beta (x - d) register, old x[k] read
+     - d register, old x[k] read
    * - 9 + k
+     -
+     - beta (x - d) register
+   * - 10 + k
      -
      - clipped x[k] written, sign bit gathered
    * - 21
      - partial-sum register, ``psum_valid``
      -
-   * - 25
+   * - 26
      -
      - sign register, ``sign_valid`` (last iteration only)
 
 With four lanes antenna k is read at edge 1 + 2k, each column is worked in two
 halves (users 0 to 3, then 4 to 7), and the accumulators and g collect both
-halves. The partial sum then follows at edge 37 and the sign register at 41.
+halves. The partial sum then follows at edge 37 and the sign register at 42.
+
+tau g is split over two stages, because in one cycle it missed setup at SS
+(run records, Slice routing). The first registers tau times the low 12 bits of g (unsigned) and tau times the
+high 12 bits (signed), and the second adds the two with the rounding constant
+of d. For example, g = -5000 splits into a high part of -2 and a low part of
+3192, and tau g = -8192 tau + 3192 tau.
 
 Round trip
 ~~~~~~~~~~
@@ -226,8 +235,8 @@ edge 44, while A's backward pass still reads operands up to edge 50, so each
 slice keeps one residual register for each context.
 
 Between a context's backward phase and its next forward phase, x[k] is written
-at edge 9 + k of the backward phase and read again at edge 3 + k of the next
-forward phase, 26 edges later, so no bypass is needed.
+at edge 10 + k of the backward phase and read again at edge 3 + k of the next
+forward phase, 25 edges later (56 with four lanes), so no bypass is needed.
 
 Units
 -----

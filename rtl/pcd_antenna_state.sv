@@ -20,9 +20,9 @@ module pcd_antenna_state (
   output logic [15:0] forward_x,
 
   input  logic        level_context,
-  input  logic        step_context,
-  input  logic        step_first,
-  input  logic [3:0]  step_antenna,
+  input  logic        decrement_context,
+  input  logic        decrement_first,
+  input  logic [3:0]  decrement_antenna,
   output logic [15:0] old_x,
   output logic [7:0]  tau,
 
@@ -63,7 +63,7 @@ module pcd_antenna_state (
   // from the context mux.
   always_ff @(posedge clk) begin
     tau <= context_tau[8*level_context +: 8];
-    beta <= context_beta[8*step_context +: 8];
+    beta <= context_beta[8*decrement_context +: 8];
   end
 
   // x of 16 antennas for both contexts, entry 16c + a, I in the low byte
@@ -78,7 +78,7 @@ module pcd_antenna_state (
   end
 
   assign forward_x = operand_first ? 16'd0 : state[16*{operand_context, operand_antenna} +: 16];
-  assign old_x = step_first ? 16'd0 : state[16*{step_context, step_antenna} +: 16];
+  assign old_x = decrement_first ? 16'd0 : state[16*{decrement_context, decrement_antenna} +: 16];
 
   // Sign register, bit 2k the I sign and bit 2k + 1 the Q sign of antenna k
   logic [31:0] sign_next;

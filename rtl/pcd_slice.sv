@@ -75,9 +75,10 @@ module pcd_slice (
   logic       gradient_accumulate;
   logic       psum_load;
   logic       step_load;
-  logic       step_context;
-  logic       step_first;
-  logic [3:0] step_antenna;
+  logic       decrement_load;
+  logic       decrement_context;
+  logic       decrement_first;
+  logic [3:0] decrement_antenna;
   logic       scale_load;
   logic       level_context;
   logic       update_enable;
@@ -123,9 +124,10 @@ module pcd_slice (
     .gradient_accumulate (gradient_accumulate),
     .psum_load           (psum_load),
     .step_load           (step_load),
-    .step_context        (step_context),
-    .step_first          (step_first),
-    .step_antenna        (step_antenna),
+    .decrement_load      (decrement_load),
+    .decrement_context   (decrement_context),
+    .decrement_first     (decrement_first),
+    .decrement_antenna   (decrement_antenna),
     .scale_load          (scale_load),
     .level_context       (level_context),
     .update_enable       (update_enable),
@@ -228,15 +230,16 @@ module pcd_slice (
   logic [15:0] new_x;
 
   pcd_step_unit u_step_unit (
-    .clk        (gated_clk),
-    .gradient_i (gradient_i),
-    .gradient_q (gradient_q),
-    .old_x      (old_x),
-    .tau        (tau),
-    .beta       (beta),
-    .step_load  (step_load),
-    .scale_load (scale_load),
-    .new_x      (new_x)
+    .clk            (gated_clk),
+    .gradient_i     (gradient_i),
+    .gradient_q     (gradient_q),
+    .old_x          (old_x),
+    .tau            (tau),
+    .beta           (beta),
+    .step_load      (step_load),
+    .decrement_load (decrement_load),
+    .scale_load     (scale_load),
+    .new_x          (new_x)
   );
 
   // Antenna state
@@ -251,9 +254,9 @@ module pcd_slice (
     .operand_antenna   (operand_antenna),
     .forward_x         (forward_x),
     .level_context     (level_context),
-    .step_context      (step_context),
-    .step_first        (step_first),
-    .step_antenna      (step_antenna),
+    .decrement_context (decrement_context),
+    .decrement_first   (decrement_first),
+    .decrement_antenna (decrement_antenna),
     .old_x             (old_x),
     .tau               (tau),
     .beta              (beta),

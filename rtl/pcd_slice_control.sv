@@ -54,9 +54,11 @@ module pcd_slice_control (
   output logic       psum_load,
 
   output logic       step_load,
-  output logic       step_context,
-  output logic       step_first,
-  output logic [3:0] step_antenna,
+
+  output logic       decrement_load,
+  output logic       decrement_context,
+  output logic       decrement_first,
+  output logic [3:0] decrement_antenna,
 
   output logic       scale_load,
 
@@ -336,13 +338,11 @@ module pcd_slice_control (
   end
 
   assign step_load = gradient_tag_valid;
-  assign step_context = gradient_tag_context;
-  assign step_first = gradient_tag_first;
-  assign step_antenna = gradient_tag_antenna;
 
   // Step tag
   logic       step_tag_valid;
   logic       step_tag_context;
+  logic       step_tag_first;
   logic       step_tag_last;
   logic [3:0] step_tag_antenna;
 
@@ -350,17 +350,44 @@ module pcd_slice_control (
     if (reset) begin
       step_tag_valid <= 1'b0;
       step_tag_context <= 1'b0;
+      step_tag_first <= 1'b0;
       step_tag_last <= 1'b0;
       step_tag_antenna <= 4'd0;
     end else begin
       step_tag_valid <= gradient_tag_valid;
       step_tag_context <= gradient_tag_context;
+      step_tag_first <= gradient_tag_first;
       step_tag_last <= gradient_tag_last;
       step_tag_antenna <= gradient_tag_antenna;
     end
   end
 
-  assign scale_load = step_tag_valid;
+  assign decrement_load = step_tag_valid;
+  assign decrement_context = step_tag_context;
+  assign decrement_first = step_tag_first;
+  assign decrement_antenna = step_tag_antenna;
+
+  // Decrement tag
+  logic       decrement_tag_valid;
+  logic       decrement_tag_context;
+  logic       decrement_tag_last;
+  logic [3:0] decrement_tag_antenna;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      decrement_tag_valid <= 1'b0;
+      decrement_tag_context <= 1'b0;
+      decrement_tag_last <= 1'b0;
+      decrement_tag_antenna <= 4'd0;
+    end else begin
+      decrement_tag_valid <= step_tag_valid;
+      decrement_tag_context <= step_tag_context;
+      decrement_tag_last <= step_tag_last;
+      decrement_tag_antenna <= step_tag_antenna;
+    end
+  end
+
+  assign scale_load = decrement_tag_valid;
 
   // Scale tag
   logic       scale_tag_valid;
@@ -375,10 +402,10 @@ module pcd_slice_control (
       scale_tag_last <= 1'b0;
       scale_tag_antenna <= 4'd0;
     end else begin
-      scale_tag_valid <= step_tag_valid;
-      scale_tag_context <= step_tag_context;
-      scale_tag_last <= step_tag_last;
-      scale_tag_antenna <= step_tag_antenna;
+      scale_tag_valid <= decrement_tag_valid;
+      scale_tag_context <= decrement_tag_context;
+      scale_tag_last <= decrement_tag_last;
+      scale_tag_antenna <= decrement_tag_antenna;
     end
   end
 
