@@ -339,6 +339,28 @@ cell-mix:
 	    > build/cell_mix_bad.log 2>&1; then echo "the cell mix check passed an SLVT share over its limit"; exit 1; fi
 	@grep -q "CELL MIX FAIL" build/cell_mix_bad.log
 
+# Clock-tree slew of each finished level in every mode and corner, against
+# the clock-path limit of its constraints
+.PHONY: clock-slew clock-slew-fault
+CLOCK_SLEW_OUT ?= build/clock_slew
+clock-slew:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  case $$level in pcd_top) spef=$(TOP_SPEF_DIR) ;; *) spef=$(SLICE_SPEF_DIR) ;; esac; \
+	  scripts/clock_slew.sh --out $(CLOCK_SLEW_OUT)/$$level $$level $(BUILD)/$$level/final.odb $$spef || status=1; \
+	done; exit $$status
+
+# The check must fail on a limit that no tree meets and on constraints without one.
+clock-slew-fault:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	@if scripts/clock_slew.sh --tight-limit --out $(CLOCK_SLEW_OUT)/tight_limit pcd_slice $(SLICE)/final.odb \
+	    $(SLICE_SPEF_DIR) > $(CLOCK_SLEW_OUT)/tight_limit.log 2>&1; then \
+	  echo "the clock slew check passed a clock-path limit of 1 ps"; exit 1; fi
+	@grep "pins over the limit" $(CLOCK_SLEW_OUT)/tight_limit.log
+	@if scripts/clock_slew.sh --no-clock-limit --out $(CLOCK_SLEW_OUT)/no_clock_limit pcd_slice $(SLICE)/final.odb \
+	    $(SLICE_SPEF_DIR) > $(CLOCK_SLEW_OUT)/no_clock_limit.log 2>&1; then \
+	  echo "the clock slew check passed constraints without a clock-path limit"; exit 1; fi
+	@grep "no clock-path max transition" $(CLOCK_SLEW_OUT)/no_clock_limit.log
+
 # Insertion delay and skew of each finished level, from the finishing stage
 clock-figures: $(SLICE)/final.odb $(TOP)/final.odb
 	@cat $(SLICE)/final.clock.rpt $(TOP)/final.clock.rpt
@@ -346,7 +368,7 @@ clock-figures: $(SLICE)/final.odb $(TOP)/final.odb
 # Everything from a clean checkout to GDS, the hand-off views, sign-off at
 # both levels and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
-own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures
+own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew
 signoff: handoff
 	@status=0; \
 	  $(SIGNOFF) run -j 8 signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \

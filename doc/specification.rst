@@ -418,6 +418,52 @@ partial-sum gate eight; the tree below a gate then stays short, so the gate
 clocks shortly before its registers and their port budgets hold. At the top
 the hub's largest gate clocks 1,281 registers.
 
+Clock tree
+~~~~~~~~~~
+
+Both levels build their trees from SLVT buffers (BUFx4 to BUFx16f) with
+SLVT clock gates, so the registers' clock arrival stays short and tracks
+across the corners. Every clock port drives one BUFx16f beside the port,
+which carries the clock to the tree's root. A slice's root gate is an
+ICGx4 and every inferred gate an ICGx2. The tree builder balances the
+gated branches, and a final trim lifts each leaf whose registers clock
+more than 15 ps before the registers' mean to within 10 ps of that mark,
+with SLVT buffers like the tree's. Later leaves are left as they are. Nets
+that drive only tree cells are routed at double width and spacing on the
+upper clock layers (M5 and M6 in a slice, M5 to M7 at the top).
+
+The two levels meet at the die centre. At the top the clock port's buffer
+drives a trunk of about 140 um down the spine to the centre, where one
+BUFx16f starts the top's tree and another, built after the tree, drives the
+four slice pins, which meet there. The two levels therefore share the port
+buffer and the trunk. A slice's registers clock later than its pin by the
+slice's own insertion delay, which the slice's timing views give at each
+corner. The top's trim then takes the slices' registers, less the 15 ps
+window, as its floor at SS and again at FF, so that no top register
+clocks after the slices' registers. A slice whose registers still clock
+more than 15 ps before the top's mean gets a short delay at its pin.
+
+.. list-table:: Clock arrival at the registers, SS, placement estimates
+   :header-rows: 1
+
+   * - level
+     - from
+     - registers
+     - plan
+   * - slice
+     - its clock pin
+     - 238 to 265 ps, mean 250 ps
+     - 220 to 290 ps
+   * - top
+     - the clock port
+     - see the run records, Top clock tree
+     - the slices' registers, within 15 ps
+
+Before this plan a slice's registers clocked at 420 to 475 ps and the top's
+at about 633 ps, behind 2,044 trim buffers. The long uncommon paths on both
+sides of the boundary cost about 65 ps of the 5% derate on every boundary
+path, and trim chains of mixed cells parted between SS and FF.
+
 Resets
 ~~~~~~
 
@@ -504,30 +550,19 @@ from the centre in all four copies, so one pin order serves all orientations.
 The channel between the north and south slices is at most 10 um (9.952 um,
 after the slices are set on the M6 tracks).
 
-The spine holds, from north to south, the APB registers and stream inputs, the
-symbol queue SRAM, the scheduler and hub at the centre between the four hub
-ends, and the sign queue SRAM. Clocks, resets, symbols, channel load, APB and
-the test ports enter on the north edge within the spine's width, and the signs
-leave on the south edge.
+The spine holds the symbol queue SRAM at its north end, where the symbols
+enter, and the sign queue SRAM at its south end, where the signs leave. Its
+middle, between the slices' hub ends, holds the hub and the scheduler, so the
+hub faces the slices' partial-sum and residual pins, which lie within 68 um
+of the centre line. Each SRAM stands on the spine's centre line and leaves a
+lane of 11.6 um on each side for the channel-load and control wires. Clocks,
+resets, symbols, channel load, APB and the test ports enter on the north edge
+within the spine's width, and the signs leave on the south edge.
 
-The clock enters at the spine and its root is at the die centre, with four
-equal branches to the slices' clock pins. A slice's own insertion delay lies
-behind its pin, so the top tree reaches each slice pin earlier by that delay,
-measured at each corner, and the top's registers line up with the slices'
-registers rather than with their pins.
-
-In the flow the slices' clock pins are taken off the tree before it is built
-and tapped at the clock port through one buffer at the die centre, where the
-four pins meet. The top's registers are then delayed, first ahead of whole
-branches and then at their leaves, until they clock no earlier than the
-slices' registers (pin arrival plus the slice's insertion delay from its
-slow view). In the first top run this gave the slices' registers 592 ps
-against a top mean of 594 ps at SS, and 358 against 349 ps at FF, on
-placement estimates. Within the slice the same trim brings every leaf to
-within about 10 ps of the latest leaf less 5 ps, except the gradient
-registers, which it leaves up to 40 ps earlier at SS: the step unit takes tau
-times the gradient in one cycle, the slice's longest path, while the paths
-into the gradient registers have more than 100 ps to spare.
+The hub's partial-sum input registers and residual output registers of each
+slice are bound to a strip of the spine 10 um wide along that slice's
+partial-sum and residual pins, so the 512 boundary wires of a slice stay
+within the strip and the hub's adders sit between the four strips.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1,12 +1,9 @@
-# Leaf trim
-# The tree builder balances gated branches only coarsely, and late leaves
-# launching into early ones cost setup. Each leaf that clocks more than the
-# trim window before the registers' mean gets a chain of small buffers ahead
-# of its sinks, until it is within 10 ps of the window's lower edge. Leaves
-# later than that are left alone: trimming to the latest leaf put every
-# register of the slice 60 to 90 ps later than its tree. The buffers are SLVT
-# like the tree, so that a trimmed leaf keeps its place at every corner.
-set trim_window 15.0
+# Clock tree procedures of both levels
+
+# A hardened block reads as a sequential cell through its timing view, so
+# the leaf procs leave blocks out. Trimmed as a leaf, each slice pin went 20
+# buffers late. The SRAMs keep their leaf's own arrival too, since their
+# inputs need hold margin more than their outputs need setup margin.
 proc clock_leaves {net} {
   set leaves {}
   set sinks 0
@@ -20,7 +17,7 @@ proc clock_leaves {net} {
     } elseif {[string match ICG* $master]} {
       set output [[$inst findITerm GCLK] getNet]
       if {$output ne "NULL"} { lappend leaves {*}[clock_leaves $output] }
-    } elseif {[[$inst getMaster] isSequential]} {
+    } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
       set sinks 1
     }
   }
@@ -28,17 +25,189 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# Register and macro clock pins on a leaf net
+# Register clock pins on a leaf net
 proc leaf_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    # The SRAMs keep the leaf's own arrival, since their inputs need hold
-    # margin more than their outputs need setup margin.
-    if {![[[$iterm getInst] getMaster] isSequential]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   return $pins
+}
+
+# Nets that drive registers, through the tree's buffers but not through gates
+proc leaf_nets {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUFx*_ASAP7_* $master]} {
+      # Dummy loads from the tree builder drive nothing.
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {![string match ICG* $master]} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {0 0}
+}
+
+# SRAM clock pins onto the register tree
+# Each SRAM hangs on the register leaf nearest its pin. A buffer at the
+# leaf's driver takes the wire to the SRAM's pin edge, so that the leaf's own
+# registers don't see its load. Hung directly, the wire slowed the leaf's
+# operand registers to a 106 ps slew and 507 ps.
+proc hang_srams {sram_clocks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $sram_clocks {
+    lassign $entry iterm old_net
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [leaf_nets $old_net] {
+      lassign [driver_location $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $old_net
+    }
+    $iterm connect $best
+    puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
+    lassign [driver_location $best] leaf_x leaf_y
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
+      -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+  }
+}
+
+# Clock gates in the fast flavour
+# The RTL's root gate is an RVT ICGx2 and synthesis gives ICGx1 gates. With
+# those and LVT buffers the slice's registers clocked at 420 to 475 ps at the
+# slow corner. A root gate drives a trunk and each split gate up to 48
+# registers, so both take a stronger SLVT cell.
+proc resize_clock_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} continue
+    set cell [expr {[string match *u_root_gate* [$inst getName]] ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL"}]
+    if {$master ne $cell} {
+      replace_cell [get_cells [$inst getName]] $cell
+      incr count
+    }
+  }
+  return $count
+}
+
+# Trunk wires
+# Nets that drive only tree cells take double width and spacing on the upper
+# clock layers, for half the resistance and less coupling. Leaf nets keep the
+# default rule, since they reach the register pins on M4.
+proc trunk_nets {net} {
+  set nets {}
+  if {![llength [leaf_sinks $net]]} { lappend nets $net }
+  foreach child [tree_children $net] {
+    set output [branch_output $child]
+    if {$output ne "NULL"} { lappend nets {*}[trunk_nets $output] }
+  }
+  return $nets
+}
+
+proc apply_trunk_rule {root_net layers} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+  set trunks [trunk_nets $root_net]
+  foreach net $trunks { $net setNonDefaultRule $rule }
+  return [llength $trunks]
+}
+
+# Loads of a net as timer pins
+proc net_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  }
+  return [pin_objects $pins]
+}
+
+# A strong buffer at the clock port takes every load of the port's net, so
+# that the port's driver sees one short wire. Returns the buffer's output net.
+# insert_buffer appends a number to the names it is given, so the buffer is
+# found as the port net's one load.
+proc clock_entry {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set die [$block getDieArea]
+  set x [expr {min(max($x, [$die xMin] / double($dbu) + 1.0), [$die xMax] / double($dbu) - 1.0)}]
+  set y [expr {min(max($y, [$die yMin] / double($dbu) + 1.0), [$die yMax] / double($dbu) - 1.0)}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [net_loads $net] \
+    -location [list $x $y] -buffer_name clock_entry -net_name clock_trunk
+  set entry [[lindex [$net getITerms] 0] getInst]
+  return [[$entry findITerm Y] getNet]
+}
+
+# Clock arrival of a pin at one corner, in ps
+proc arrival {pin_name corner} {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+}
+
+# Small buffers ahead of the pins until, with the delay behind them, they
+# reach the registers' mean arrival at the slow corner
+proc delay_to_mean {pins behind name} {
+  set mean [mean_clock_arrival core_clk slow]
+  lassign [split [lindex $pins 0] /] inst_name pin_name
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set stages 0
+  while {[arrival [lindex $pins 0] slow] + $behind < $mean - 8 && $stages < 40} {
+    incr stages
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pins] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+  }
+  return $stages
 }
 
 # get_pins on a list loses names with escaped brackets, so one name at a time
@@ -146,6 +315,16 @@ proc push_branches {net target pushed_before} {
   }
   return $added
 }
+
+# Leaf trim
+# The tree builder balances gated branches only coarsely, and late leaves
+# launching into early ones cost setup. Each leaf that clocks more than the
+# trim window before the registers' mean gets a chain of small buffers ahead
+# of its sinks, until it is within 10 ps of the window's lower edge. Leaves
+# later than that are left alone: trimming to the latest leaf put every
+# register of the slice 60 to 90 ps later than its tree. The buffers are SLVT
+# like the tree, so that a trimmed leaf keeps its place at every corner.
+set trim_window 15.0
 
 proc trim_leaves {root_net {floor 0.0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -1,9 +1,9 @@
-# Routing of the ECO's database, with the settings of the routing stages
+# Routing of the ECO's changed nets; every other wire stays
 source [file dirname [info script]]/setup.tcl
 load_checkpoint eco_edit
-set top_layer [expr {$level eq "pcd_slice" ? "M6" : "M7"}]
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_report_file $out/eco_congestion.rpt
+source $flow_dir/clock_wires.tcl
+
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+puts "eco: [check_clock_wires $out/eco_clock_wires.txt] clock nets keep their wires"
 write_db $out/eco.odb

@@ -67,12 +67,15 @@ dict for {name place} $slice_places {
 }
 
 # Queue SRAMs
-# Both stand in the middle of the spine, the symbol queue north of the hub
-# and the sign queue south of it, 20 um from the centre line.
+# The symbol queue stands at the north end of the spine, where the symbols
+# enter, and the sign queue at the south end, where the signs leave. That
+# leaves the spine's middle to the hub, beside the slices' partial-sum and
+# residual pins, which lie on the slices' hub ends (within 68 um of the
+# centre line). Each SRAM keeps the spine's centre line, so that lanes of
+# 11.6 um stay on both sides for the channel-load and control pins.
 set spine_west [expr {$margin + $slice_width}]
 set spine_east [expr {$spine_west + $spine}]
-set centre_y [expr {$die_height / 2}]
-set hub_half 20.0
+set core_top [expr {$margin + $core_height}]
 set queue_places {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -81,11 +84,12 @@ foreach inst [$block getInsts] {
   set ram_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [snap [expr {$spine_west + ($spine - $ram_width) / 2}] $site_width]
   # The y is a multiple of the M4 pitch, which puts the SRAM's M4 pins on
-  # the M4 tracks (as in the slice).
+  # the M4 tracks (as in the slice), and leaves a row for the taps at the
+  # core's edge.
   if {[string match *symbol* $name]} {
-    set y [snap [expr {$centre_y + $hub_half}] 0.048]
+    set y [expr {floor(($core_top - $row_height - $ram_height) / 0.048) * 0.048}]
   } elseif {[string match *sign* $name]} {
-    set y [snap [expr {$centre_y - $hub_half - $ram_height}] 0.048]
+    set y [expr {ceil(($margin + $row_height) / 0.048) * 0.048}]
   } else {
     error "floorplan: no queue for the SRAM $name"
   }
@@ -94,6 +98,51 @@ foreach inst [$block getInsts] {
 }
 if {[llength $queue_places] != 2} {
   error "floorplan: expected two fakeram_256x128, found [llength $queue_places]"
+}
+
+# Boundary registers beside their slice
+# Each slice's partial-sum input registers and residual output registers
+# are bound to a strip of the spine along that slice's partial-sum and
+# residual pins, so that the 512 wires of each slice stay short and the hub's
+# adders sit between the strips. The pins lie from 2.5 to 68 um above the
+# slice's hub end.
+set strip_width 10.0
+set pin_low 2.0
+set pin_high 68.5
+set centre_y [expr {$die_height / 2}]
+set residual_bits 192
+dict for {name place} $slice_places {
+  lassign $place x y orientation
+  set index [string range $name end end]
+  if {$x < $spine_west} {
+    set strip_x [list $spine_west [expr {$spine_west + $strip_width}]]
+  } else {
+    set strip_x [list [expr {$spine_east - $strip_width}] $spine_east]
+  }
+  if {$y > $centre_y} {
+    set strip_y [list [expr {$y + $pin_low}] [expr {$y + $pin_high}]]
+  } else {
+    set strip_y [list [expr {$y + $slice_height - $pin_high}] [expr {$y + $slice_height - $pin_low}]]
+  }
+  set region [odb::dbRegion_create $block boundary_$index]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value [concat $strip_x $strip_y] {expr {round($value * $dbu)}}] x_low x_high y_low y_high
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  set group [odb::dbGroup_create $region boundary_$index]
+  set members 0
+  foreach inst [$block getInsts] {
+    # The database keeps the netlist's escaped brackets.
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_hub.input_psum\\\[$index\\\]*" $inst_name] ||
+        ([regexp {^u_hub\.res_data\[(\d+)\]_reg$} $inst_name -> bit] && $bit / $residual_bits == $index)} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members != 320 + $residual_bits} {
+    error "floorplan: $members boundary registers for $name, expected [expr {320 + $residual_bits}]"
+  }
+  puts [format "floorplan: %s boundary registers in %.1f-%.1f x %.1f-%.1f um" $name {*}$strip_x {*}$strip_y]
 }
 
 # Pins

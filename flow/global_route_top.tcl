@@ -1,4 +1,4 @@
-# Top global route: repair on routed wire estimates without hold, antenna check
+# Top global route: repair on routed wire estimates, antenna check
 source [file dirname [info script]]/setup.tcl
 load_checkpoint repair_timing
 set ::clock_tree_built 1
@@ -13,15 +13,16 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair with routed wire estimates
-# Hold is left to the ECO stage on extracted wires. Here the routed guides
-# read 2,008 hold misses down to -71 ps (at the hub's rounding registers),
-# against a worst of +3.9 ps on placement estimates, and their repair ran for
-# more than 15 minutes.
+# The routed guides read hold worse than placement estimates (in the third
+# pass, 2,008 misses down to -71 ps at the hub's rounding registers, against
+# a worst of +3.9 ps), so hold is repaired again here, with delay cells.
 estimate_parasitics -global_routing
 read_flow_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 100
+allow_delay_cells
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_flow_constraints
 
+# Slew and capacitance against the limits in the constraints, on the tree's
+# loads as built
+repair_design
+
 # With the built tree every move costs a full timing update (about 3 s at
 # 45,000 cells), so setup repair is held to the worst paths and a bounded
 # number of moves.
@@ -12,6 +16,7 @@ repair_timing -setup -repair_tns 0 -max_iterations 60
 
 # The hold margin covers the few picoseconds by which flat timing across the
 # levels reads worse than the block alone.
+allow_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # A register bound to a region by the floorplan stays bound.
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   incr swapped

@@ -61,6 +61,16 @@ proc apply_dont_use {} {
   }
 }
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars: HB4xp67 gives about 34 ps at FF on 0.378 um,
+# against about 9 ps for a BUFx2 on 0.27 um.
+proc allow_delay_cells {} {
+  global vts
+  foreach vt $vts {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$vt]
+  }
+}
+
 # Wire parasitics and routing layers
 proc set_parasitics {} {
   global platform level
