@@ -61,6 +61,16 @@ proc apply_dont_use {} {
   }
 }
 
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+# platform's *xp* pattern bars: HB4xp67 gives about 34 ps at FF on 0.378 um,
+# against about 9 ps for a BUFx2 on 0.27 um.
+proc allow_delay_cells {} {
+  global vts
+  foreach vt $vts {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$vt]
+  }
+}
+
 # Wire parasitics and routing layers
 proc set_parasitics {} {
   global platform level
@@ -85,6 +95,29 @@ proc load_checkpoint {name} {
 proc read_flow_constraints {} {
   global constraints_dir level
   read_sdc $constraints_dir/${level}_flow.sdc
+  check_register_clocks
+}
+
+# Registers that no clock edge reaches
+# OpenSTA passes no rising edge through an ICG whose enable is tied high, and
+# its registers then drop out of every timing step without a message.
+proc check_register_clocks {} {
+  set missing {}
+  foreach pin [all_registers -clock_pins] {
+    foreach edge {rise fall} {
+      if {[string match *INF* [get_property $pin arrival_max_$edge]]} {
+        lappend missing [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {[llength $missing]} {
+    foreach pin [lrange $missing 0 9] {
+      puts "Error: no clock edge reaches $pin"
+    }
+    puts "Error: [llength $missing] register clock pins have no clock edge"
+    exit 1
+  }
 }
 
 # Timing summary of a stage
