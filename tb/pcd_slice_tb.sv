@@ -12,7 +12,7 @@ module pcd_slice_tb;
 
   // Port timing in edges after the edge that takes the command
   localparam int PSUM_EDGE = 5 + SLICE_ANTENNAS * COLUMN_CYCLES;
-  localparam int SIGN_EDGE = 9 + SLICE_ANTENNAS * COLUMN_CYCLES;
+  localparam int SIGN_EDGE = 10 + SLICE_ANTENNAS * COLUMN_CYCLES;
   localparam int RESIDUAL_DEADLINE = 2;
   localparam int HUB_ROUND_TRIP = 7;
   localparam int ENABLE_LEAD = 2;
