@@ -12,7 +12,7 @@ Testbench runs
 --------------
 
 Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
-5 s together.
+7 s together.
 
 .. list-table::
    :header-rows: 1
@@ -38,18 +38,22 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
      - a vector sent in the middle of a load uses the columns accepted before
        it
    * - ``registers``
-     - every register, error responses, commit timing, and parameter sets
-       changed during traffic
+     - every register, error responses, commit timing, parameter sets
+       changed during traffic, and commits swept over the starts of two
+       vectors one phase apart until the two run on different sets
    * - ``extremes``
      - channel components at -128 and +127, saturated residuals, clipped x
    * - ``reset_core``
-     - a core reset at its minimum length in mid-traffic and with the slices
-       idle, and a transfer in the first cycle after it
+     - a core reset at its minimum length at power-up, in mid-traffic and
+       with the slices idle, and a transfer in the first cycle after it
    * - ``reset_apb``
-     - an APB reset at its minimum length in mid-traffic and in mid-commit
+     - an APB reset at its minimum length at power-up, in mid-traffic and in
+       mid-commit, and reads set up in each of the first eight cycles after
+       it
    * - ``reset_both``
-     - both resets together from a random state, and each reset at every
-       cycle of a commit transfer between the clocks
+     - both resets at their minimum lengths at power-up and from random
+       traffic, and each reset at every cycle of a commit transfer between
+       the clocks
    * - ``stalls``
      - random gaps on both inputs and random ``sgn_tready``
 
@@ -58,26 +62,101 @@ which drives its ports directly with every input random while its valid is
 low and checks the partial sums and signs at the edges that the interface
 gives. It runs in sign-off as an extra bench of the slice.
 
+Resets
+------
+
+The table gives the run that covers each reset case of the requirements.
+Both resets are driven at exactly their minimum lengths (16 ``clk`` cycles
+and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is checked
+   * - core reset alone
+     - ``reset_core``
+     - the APB side keeps answering during it (ID read) and keeps its
+       staging registers
+   * - APB reset alone
+     - ``reset_apb``
+     - neither stream stalls while it is held, and vectors keep their
+       parameter sets
+   * - core reset in mid-traffic
+     - ``reset_core``
+     - vectors in flight give no sign vector, the readies and ``sgn_tvalid``
+       are low from the third cycle, and the next vectors run on the reset
+       set
+   * - APB reset in mid-traffic
+     - ``reset_apb``
+     - staging registers and ``COMMIT`` read their reset values afterwards
+   * - first cycle after the core reset
+     - ``reset_core``
+     - a vector and a beat held valid through the reset are taken in the
+       first cycle in which each ready is high, between the third and the
+       eighth cycle after ``rst_n`` rises
+   * - first cycle after the APB reset
+     - ``reset_apb``
+     - a read set up in the cycle in which ``apb_rst_n`` rises waits for
+       ``apb_pready`` and returns the reset value, and ``STATUS`` reads set
+       up in each of the first eight cycles give each bit its reset value or
+       the idle core's value
+   * - each reset at its minimum length alone
+     - ``reset_core``, ``reset_apb``
+     - at power-up, in mid-traffic, in mid-commit (APB) and with the slices'
+       clock gates closed (core)
+   * - both resets at their minimum lengths together
+     - ``reset_both``
+     - at power-up and after random traffic with ``sgn_tready`` random
+   * - from a random start state
+     - ``reset_both``, all runs
+     - power-up from random flop, memory and SRAM contents: in sign-off's
+       gate-level simulation (three random starts and all ones, on both
+       netlists) and in ``tests/run_bench.sh --random-start SEED`` on the RTL
+   * - in each cycle of a transfer between the clocks
+     - ``reset_both``
+     - during a commit, a core reset from each core cycle (0 to 134 after the
+       ``COMMIT`` write), an APB reset from each APB cycle (0 to 13) and both
+       together from each APB cycle; the commit then completes, and the next
+       vector runs on the reset set, the old set or the whole new set
+
+A commit written while the core reset is held is covered by ``registers``.
+Two cases are not tested. A reset shorter than its minimum has no specified
+outcome. The resets are asynchronous at their pins, but the bench changes
+``rst_n`` only at a falling ``clk`` edge and ``apb_rst_n`` only at a rising
+``apb_clk`` edge, and a zero-delay simulation has no metastability, so a
+reset edge that meets a clock edge is not simulated. That case rests on the
+two-flop synchronizers and on sign-off's crossing check.
+
 The project's own checks are the four-state Icarus run in which no control
 output is unknown after reset (``tests/xcheck``), the round-trip probe
 (``tests/roundtrip``, 7 cycles for all four slices), and the bench built with
 eight lanes (``tests/lanes4/run.sh 8``). Each has an option that shows it
-failing on a bad input. The SRAM wrappers assert in every run that a read and
+failing on a bad input. ``tests/run_bench.sh --random-start SEED`` runs the
+bench with every flop, memory and SRAM word at a random value from time zero. The SRAM wrappers assert in every run that a read and
 a write never meet.
 
 Known weaknesses
 ----------------
 
-- Seven mutants survive the bench (run records, Bench and mutants). Two of
-  them change only power (a slice clock that never stops), and no port test
-  can see them. The idle-power measurement is planned for the next stage.
-- The slice's mutant bar is met only with the slice-level bench as an extra
-  bench. The top's bench alone catches 83.3% of the slice's general draw,
-  under the 85% that a release requires.
+- Six mutants survive the bench at the top, which catches 28 of 30 and 16
+  of 20 (run records, Bench and mutants). Two of them change only power (a
+  slice clock that never stops), and no port test can see them.
+- The slice misses its release bar. At a release only the slice's main
+  bench counts, which is the top's bench with the slice where it stands, and
+  it catches 25 of the slice's 30 general mutants (26 needed) and 20 of 20
+  in control logic. None of the five survivors changes anything at the top's
+  ports, because the top holds the residual and command fields between
+  commands, resets a slice one cycle after the hub and never issues a
+  command off its fixed schedule. The slice-level bench catches all 50 of
+  them, but it counts only as an extra bench.
 - The bench accepts either parameter set for a vector that starts while a
   commit is in flight, so it cannot see which cycle the core takes the set.
+  It does check that two vectors starting one phase apart can run on
+  different sets, which they must when a commit lands between their starts.
 - STATUS bits are checked only at the values that hold for several APB
-  cycles, because they lag the core.
+  cycles, and right after an APB reset, because they lag the core.
 - The channel loader costs two cycles whenever consecutive beats go to
   different slices. The bench allows those stalls and checks nothing finer.
 
@@ -86,7 +165,10 @@ Checks on the layout
 
 Sign-off runs the bench on the synthesized and the final netlists (24 runs
 at each level, all passing on slice run 5 and on the final top) and
-measures coverage (100% of lines and branches at the slice). The project's
+measures coverage (100% of lines and branches at the slice). Those runs
+predate the reset runs' power-up at the minimum lengths and the step unit's
+second stage, so the gate-level runs from random starts have not been
+repeated since. The project's
 own checks on the layout are the scan shift simulation through every chain
 (``make scan-shift``), flat timing across both levels with each level's
 extracted parasitics (``make flat-timing``), the idle-power ratio (``make

@@ -89,3 +89,103 @@ The one survivor left, ``sign_valid`` without its reset, was caught once the
 interface stated when the valids fall after ``rst_n`` goes low, and the bench
 checks that now. Note that the top's bench alone gives the slice 83.3% of
 the general draw, and only the design's own bench counts at a release.
+
+Release bars
+------------
+
+At a release an extra bench does not count, so the slice's mutants must be
+caught by its main bench, the top's bench with the slice where it stands.
+We ran the mutant check on both levels with the extra bench left out of the
+slice's configuration (``--release`` refuses ``--only``). Two of the six
+survivors at the slice (27, and 103 in control logic) and one of the seven
+at the top (15) had an effect at the ports that no run looked for, and each
+got a check written from the interface description:
+
+- ``registers`` now sweeps commits over the starts of two vectors one phase
+  apart (context A in slot 0, B in slot 1) until a pair runs on two
+  different sets. With ``~command_pass`` stuck at 1 or inverted in the
+  parameter load, context A took B's tau and beta at its first backward
+  command, so the two always matched. The sweep aims each commit at the
+  middle of the widest gap between earlier ones, and a split came after 14
+  commits (30 with eight lanes).
+- ``reset_apb`` now reads STATUS with the setup phase in each of the first
+  eight cycles after an APB reset, with the core idle, and every bit must
+  read its reset value or the idle core's value. The inverted reset value of
+  context B's busy synchronizer showed in the read set up in cycle 4::
+
+      BENCH FAIL at 17541.552 ns, cycle 19754: STATUS read set up in cycle 4 after an APB reset gives 00000016, error 0
+
+Both failures were first seen with the change written into a copy of the
+RTL, outside the project.
+
+The step unit's second stage then moved the draw. Mutant 23 of the new
+draw inverts bit 1 of context A's beta register at its output, so the bit
+toggles in every cycle in which the register holds. With four lanes the
+beta of every antenna is read an even number of cycles after the load, so
+the toggle is never seen; a copy of the RTL with that change passed all
+twelve runs. The slice's bench needed the sign register one edge later
+(edge 42), as the specification's pipeline table now gives it; with the
+old edge all seven runs failed on ``sign_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - before
+     - after the new checks
+     - after the step unit's second stage
+   * - slice, general (26 needed)
+     - 25 of 30
+     - 26 of 30
+     - 25 of 30
+   * - slice, control (14 needed)
+     - 19 of 20
+     - 20 of 20
+     - 20 of 20
+   * - top, general (26 needed)
+     - 27 of 30
+     - 28 of 30
+     - 28 of 30
+   * - top, control (14 needed)
+     - 16 of 20
+     - 16 of 20
+     - 16 of 20
+
+The slice therefore misses its release bar by one mutant. None of its five
+survivors changes a port of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice mutant
+     - change
+     - why the top cannot show it
+   * - 8
+     - residual register A loads whenever ``res_context`` is 0
+     - the hub holds ``res_data`` and ``res_context`` between residuals
+   * - 9
+     - root gate clock inverted
+     - every slice edge moves half a cycle earlier, and the top times
+       everything from the slice's own valids
+   * - 10
+     - the issue stage takes the context from the command register in
+       every cycle
+     - the top changes ``ctl_context`` only with a command
+   * - 12
+     - ``sign_valid`` without its reset
+     - the slice leaves reset one cycle after the hub and enters it one
+       cycle later, so the extra cycle of ``sign_valid`` falls in the hub's
+       reset
+   * - 23
+     - bit 1 of context A's beta toggles while held
+     - read at the same phase of the toggle in every vector, as above
+
+The slice-level bench catches all 30 and 20 when it is made the slice's main
+bench (1.9 minutes for the design, bench and mutant checks). That would take
+the slice's power from that bench's random traffic instead of the top's
+workload, which the supply-point analysis relies on, so it was not changed.
+The top's survivors are those of the first table above less mutant 15.
+
+Runs: ``--only mutants`` on both configurations, four threads in all; the
+slice took 4.3 and 6.5 minutes, the top 14 and 16. The bench's twelve runs
+take 7.0 s (limit 40 s). Gate-level simulation was not repeated.

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs every bench run.
-# Usage: tests/run_bench.sh [--package FILE] [--out DIR] [--jobs N] [RUN...]
+# Usage: tests/run_bench.sh [--package FILE] [--out DIR] [--jobs N] [--random-start SEED] [RUN...]
+# --random-start gives every flop, memory and bench variable a random value at
+# time zero, drawn from SEED, so that the power-up resets start from a random state.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -24,18 +26,31 @@ PERIOD_NS=0.888
 LIMIT_S=40
 
 package=""
-out=build/bench/obj
+out=""
 jobs=4
+random_seed=""
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --package) package=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --random-start) random_seed=$2; shift 2 ;;
     -*) echo "unknown option $1" >&2; exit 2 ;;
     *) selected+=("$1"); shift ;;
   esac
 done
+
+# A random start needs its own build, with unknown initial values kept apart
+start_options=()
+run_options=()
+if [ -n "$random_seed" ]; then
+  [[ "$random_seed" =~ ^[1-9][0-9]*$ ]] || { echo "FAIL: --random-start takes a positive seed" >&2; exit 2; }
+  start_options=(--x-initial unique --x-assign unique)
+  run_options=(+verilator+rand+reset+2 "+verilator+seed+$random_seed")
+  out=${out:-build/bench/random}
+fi
+out=${out:-build/bench/obj}
 
 for tool in verilator python3; do
   command -v "$tool" > /dev/null || { echo "FAIL: $tool not found" >&2; exit 1; }
@@ -64,7 +79,7 @@ done
 mkdir -p "$out"
 echo "building in $out"
 start=$(date +%s)
-if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert --timescale 1ns/1ps "${start_options[@]}" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-SPECIFYIGN -j "$jobs" --build-jobs "$jobs" --top-module pcd_tb -Mdir "$out" -o pcd_tb \
     "${sources[@]}" > "$out/build.log" 2>&1; then
   grep -A4 '%Error' "$out/build.log" | head -40
@@ -96,7 +111,7 @@ for entry in "${runs[@]}"; do
   run_start=$(date +%s%N)
   # shellcheck disable=SC2086
   status=0
-  "$out/pcd_tb" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1 || status=$?
+  "$out/pcd_tb" "${run_options[@]}" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1 || status=$?
   ms=$(( ($(date +%s%N) - run_start) / 1000000 ))
   total_ms=$(( total_ms + ms ))
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1 || true)
