@@ -122,6 +122,11 @@ and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
        vector runs on the reset set, the old set or the whole new set
 
 A commit written while the core reset is held is covered by ``registers``.
+The slice's own reset port is exercised by the slice bench's ``reset`` and
+``gated_reset`` runs: 16 cycles or a little more, at the edge of a partial
+sum or sign output, with the root gate open or closed, with commands and
+writes during the reset that the slice must ignore, and a command in the
+first cycle after it.
 Two cases are not tested. A reset shorter than its minimum has no specified
 outcome. The resets are asynchronous at their pins, but the bench changes
 ``rst_n`` only at a falling ``clk`` edge and ``apb_rst_n`` only at a rising
