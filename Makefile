@@ -33,7 +33,7 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
 
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
   cell-mix clock-figures ci-place ci-place-fault early \
-  check-floorplan check-floorplan-fault size clean-flow FORCE \
+  check-floorplan check-floorplan-fault eco-clock-wires-fault size clean-flow FORCE \
   ci model-check sim-check signoff-function scan-shift flat-timing idle-ratio
 
 all: top-place
@@ -264,6 +264,14 @@ check-floorplan-fault: $(SLICE)/place.odb tests/cases/slice_off_plan.tcl
 	  echo "check_floorplan passed a slice that is off plan"; exit 1; fi
 	@grep "FLOORPLAN FAIL" $(BUILD)/cases/check_off_plan.log
 
+# The ECO's clock-wire check must fail on a routed slice with one clock wire removed.
+eco-clock-wires-fault: $(SLICE)/eco.odb tests/cases/eco_clock_wire_removed.tcl
+	@mkdir -p $(BUILD)/cases
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) $(OPENROAD) tests/cases/eco_clock_wire_removed.tcl \
+	    > $(BUILD)/cases/eco_clock_wire_removed.log 2>&1; then \
+	  echo "the clock-wire check passed a removed clock wire"; exit 1; fi
+	@grep "clock nets have other wires" $(BUILD)/cases/eco_clock_wire_removed.log
+
 # Cell counts at 8 and 4 lanes, each from a copy of the RTL in build/ with
 # the package's LANES set
 size:
@@ -364,6 +372,12 @@ clock-slew-fault:
 # Insertion delay and skew of each finished level, from the finishing stage
 clock-figures: $(SLICE)/final.odb $(TOP)/final.odb
 	@cat $(SLICE)/final.clock.rpt $(TOP)/final.clock.rpt
+
+# Unit maps of both finished levels for the README, generated from the final DEFs
+.PHONY: picture
+picture: $(SLICE)/final.def $(TOP)/final.def flow/unit_picture.py
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) PICTURE_PNG=runs/pcd_slice_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
+	LEVEL=pcd_top OUT_DIR=$(TOP) PICTURE_PNG=runs/pcd_top_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
 
 # Everything from a clean checkout to GDS, the hand-off views, sign-off at
 # both levels and the project's own checks. Every part runs, and the target

@@ -5,7 +5,8 @@ Before design work started, the architecture plan was reviewed by engineers
 who had no part in writing it. They worked concrete cases through it and
 reported only faults that they could show. Rows R1 to R11 are those findings,
 rows C1 to C3 come from a later reading of the plan's stream and register
-rules, and the plan was fixed for every row. The last column names the bench
+rules, and rows A1 to A6 from the same kind of review of the later change
+to the clock plan and the top floorplan. The plan was fixed for every row. The last column names the bench
 run (``+test=NAME`` of the top-level testbench) or the check that covers the
 fix, with the result of its last run, or says planned where that run has
 not been made yet.
@@ -168,6 +169,59 @@ not been made yet.
        vector latches the complete old or new set (INUYAMA-PCD interface,
        Parameters and Registers).
      - ``registers`` and ``reset_both`` (pass)
+
+   * - A1
+     - Clock plan change. With the top's registers up to 15 ps before the
+       slices' at FF and the early derate on the launch, a top register's
+       clock-to-output and wire must supply about 24 ps for hold at a
+       slice input, while both levels set minimum delays of 0. The output
+       split (361 and 500 ps) also loses about 16 ps at SS to the same
+       offset.
+     - medium
+     - The top's trim floor is the slices' register mean less 5 ps, and
+       both levels' minimum and maximum port delays carry the offset and
+       the derate on the uncommon clock path (INUYAMA-PCD specification,
+       Clock tree and Port budgets).
+     - Flat timing across both final netlists at SS and FF in both modes
+       (planned on the first layouts with this plan)
+   * - A2
+     - The boundary strips reach 73 um from the centre line, not 68, and
+       the queue SRAMs come within 56.5 um of it, so the outer 16.4 um of
+       each strip lies in the 11.6 um lane beside an SRAM.
+     - medium
+     - The floorplan states the true extents. The strips keep their place
+       beside the pins, 1.6 um from the SRAM (INUYAMA-PCD specification,
+       Floorplan, Top).
+     - The top's global route without overflow (planned)
+   * - A3
+     - The trim only adds delay, so its floor bounds the top's registers
+       from below only, and "to within 10 ps of that mark" was ambiguous.
+     - low
+     - The plan states both bounds, and the clock stage reports both
+       levels' means at SS and FF (INUYAMA-PCD specification, Clock tree).
+     - The top's clock report in the run records (planned)
+   * - A4
+     - The rule that every gate with more than 48 registers is copied
+       contradicts "the hub's largest gate clocks 1,281 registers".
+     - low
+     - The figure is given as the count before copying.
+     - None needed (documentation)
+   * - A5
+     - The 140 um clock trunk and the wires from the centre to the slices'
+       clock pins leave thin margins against the 60 ps slew limit, the
+       latter if ``clk`` stood at the far end of the slice's hub-end pins.
+     - low
+     - Two repeaters split the trunk in thirds, and ``clk`` is the first
+       pin at the hub end, 2 um from the corner (INUYAMA-PCD specification,
+       Floorplan, Slice).
+     - The project's clock-slew check on the final layouts (planned)
+   * - A6
+     - The lead of the clock enable before the first command was stated as
+       one edge in one place and two in another.
+     - low
+     - Both places now say that ``clk_en`` is high at the slice's port at
+       least two edges before the slice takes the first command.
+     - Bench runs ``workload`` and ``stalls`` (pass)
 
 The reviewers also recomputed these figures and found them sound: the slice
 area (53.8% utilization at 93 x 121 um), the die size, the pin counts and

@@ -320,8 +320,9 @@ Every top output towards a slice (slot command, parameters, clock enable,
 residual and channel write) has one register for each slice, placed near that
 slice's hub end. The scheduler starts a vector only when the head of the
 symbol queue has been valid for a cycle and all four slices' clock enables are
-already high, so a slice's enable register is set at least one edge before its
-command register takes the first command. The clock enable stays high while a
+already high, so a slice's ``clk_en`` is high at its port at least two edges
+before the slice's command register takes the first command, as Clock
+gating requires. The clock enable stays high while a
 context is busy, while a vector is about to start, for 64 cycles after the
 last of these, and while the loader is about to write to that slice. The
 loader sends a beat to a slice only after that slice's enable has been
@@ -416,7 +417,9 @@ registers. Each copy has the original's clock, enable and scan-enable nets.
 In the slice this gives the residual gates four copies each and the
 partial-sum gate eight; the tree below a gate then stays short, so the gate
 clocks shortly before its registers and their port budgets hold. At the top
-the hub's largest gate clocks 1,281 registers.
+the hub's largest gate clocks 1,281 registers before copying (the four slices'
+partial-sum input registers and one more), and its copies follow the four
+boundary strips.
 
 Clock tree
 ~~~~~~~~~~
@@ -438,10 +441,15 @@ BUFx16f starts the top's tree and another, built after the tree, drives the
 four slice pins, which meet there. The two levels therefore share the port
 buffer and the trunk. A slice's registers clock later than its pin by the
 slice's own insertion delay, which the slice's timing views give at each
-corner. The top's trim then takes the slices' registers, less the 15 ps
-window, as its floor at SS and again at FF, so that no top register
-clocks after the slices' registers. A slice whose registers still clock
-more than 15 ps before the top's mean gets a short delay at its pin.
+corner. The top's trim then takes the slices' register mean, less the
+15 ps window, as its floor at SS and again at FF. A trim can only add
+delay, so the floor bounds the top's registers from below only: the tree
+builder's own arrival bounds them from above, and the clock stage reports
+both levels' means at SS and FF so that the run records can hold the two
+within 15 ps. A slice whose registers still clock more than 15 ps before
+the top's mean gets a short delay at its pin. The trunk runs on the upper
+clock layers at double width, where 140 um reads about 40 ps of slew at SS
+on M7 and up to 59 ps on M5, against the limit of 60 ps.
 
 .. list-table:: Clock arrival at the registers, SS, placement estimates
    :header-rows: 1
@@ -499,8 +507,9 @@ lanes. With 190 um2 for the scan flops, 2,809 um2 of SRAM, a starting
 utilization of 54% and the aspect of 1:1.3 (long edge vertical), the slice
 is 104.33 x 135.54 um, with a core of 103.25 x 134.46 um. All ports are on the
 east edge. The hub end of that edge is its south end in
-R0 and holds ``res_``, ``psum_`` and ``clk``; the channel write, signs, slot
-command and test ports follow towards the north.
+R0 and holds ``clk`` first, 2 um from the corner, then ``res_`` and
+``psum_``; the channel write, signs, slot command and test ports follow
+towards the north.
 
 The four SRAMs form two columns at the west edge, all placed MY so that their
 pins face east. The west column holds the lo halves of both banks and the east
@@ -553,16 +562,20 @@ after the slices are set on the M6 tracks).
 The spine holds the symbol queue SRAM at its north end, where the symbols
 enter, and the sign queue SRAM at its south end, where the signs leave. Its
 middle, between the slices' hub ends, holds the hub and the scheduler, so the
-hub faces the slices' partial-sum and residual pins, which lie within 68 um
-of the centre line. Each SRAM stands on the spine's centre line and leaves a
-lane of 11.6 um on each side for the channel-load and control wires. Clocks,
+hub faces the slices' partial-sum and residual pins, which lie from 7 to
+73 um from the centre line. Each SRAM stands on the spine's centre line, its
+near end 56.5 um from the centre line, and leaves a lane of 11.6 um on each
+side for the channel-load and control wires. Clocks,
 resets, symbols, channel load, APB and the test ports enter on the north edge
 within the spine's width, and the signs leave on the south edge.
 
 The hub's partial-sum input registers and residual output registers of each
 slice are bound to a strip of the spine 10 um wide along that slice's
 partial-sum and residual pins, so the 512 boundary wires of a slice stay
-within the strip and the hub's adders sit between the four strips.
+within the strip and the hub's adders sit between the four strips. The
+outer 16.4 um of each strip lies in the lane beside a queue SRAM, 1.6 um
+from the SRAM's pin edge (the west strips) or from its back (the east
+strips). The 512 scan flops of a strip take 188 um2 of its 665 um2.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -37,69 +37,63 @@ proc leaf_sinks {net} {
   return $pins
 }
 
-# Nets that drive registers, through the tree's buffers but not through gates
-proc leaf_nets {net} {
-  set leaves {}
-  set registers 0
+# Buffer-driven nets of the tree below a net, through buffers only
+proc buffer_nets {net} {
+  set nets {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUFx*_ASAP7_* $master]} {
-      # Dummy loads from the tree builder drive nothing.
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[leaf_nets $output]
-      }
-    } elseif {![string match ICG* $master]} {
-      set registers 1
-    }
+    set inst [$iterm getInst]
+    if {![string match BUFx*_ASAP7_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend nets [list $output $inst] {*}[buffer_nets $output]
   }
-  if {$registers} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {0 0}
+  return $nets
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM hangs on the register leaf nearest its pin. A buffer at the
-# leaf's driver takes the wire to the SRAM's pin edge, so that the leaf's own
-# registers don't see its load. Hung directly, the wire slowed the leaf's
-# operand registers to a 106 ps slew and 507 ps.
+# Each SRAM hangs, through a buffer of its own, on the tree net near its pin
+# whose arrival puts the SRAM 20 ps before the registers' mean at SS. An
+# early SRAM clock gives its read data, the slice's one-cycle operand path,
+# more time and its inputs more hold margin, which the SRAM needs at every
+# corner. Hung on the nearest leaf instead, the SRAMs clocked 30 to 70 ps
+# after the mean in the slice and the symbol queue 51 ps after it at the top,
+# where its inputs from the ports then missed hold by 67 ps.
 proc hang_srams {sram_clocks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set target [expr {[mean_clock_arrival core_clk slow] - 20.0}]
+  # A buffer and its wire to the pin take about 25 ps at SS.
+  set step 25.0
   foreach entry $sram_clocks {
     lassign $entry iterm old_net
     lassign [$iterm getAvgXY] found x y
     set best ""
-    set best_distance 1e18
-    foreach leaf [leaf_nets $old_net] {
-      lassign [driver_location $leaf] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    set best_cost 1e18
+    foreach candidate [buffer_nets $old_net] {
+      lassign $candidate net driver
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$distance > 60.0} continue
+      set time [arrival [$driver getName]/Y slow]
+      set cost [expr {abs($time + $step - $target) + 0.1 * $distance}]
+      if {$cost < $best_cost} {
+        set best [list $net $driver $time]
+        set best_cost $cost
       }
     }
     if {$best eq ""} {
-      set best $old_net
+      error "no tree net within 60 um of [[$iterm getInst] getName]/clk"
     }
-    $iterm connect $best
-    puts "cts: [[$iterm getInst] getName] clocked from [$best getName]"
-    lassign [driver_location $best] leaf_x leaf_y
+    lassign $best net driver time
+    $iterm connect $net
+    lassign [$driver getLocation] driver_x driver_y
     set name [[$iterm getInst] getName]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
-      -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
+    puts [format "cts: %s clocked from %s (%.1f ps at SS, target %.1f ps)" $name [$net getName] $time $target]
+    estimate_parasitics -placement
   }
 }
 

@@ -40,7 +40,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 
-hang_srams $sram_clocks
 
 # Timing on the built tree
 # The port budgets refer to the register nearest the mean arrival, which the
@@ -49,6 +48,7 @@ hang_srams $sram_clocks
 # near the mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+hang_srams $sram_clocks
 
 puts "cts: [trim_leaves [[$block findBTerm clk] getNet]] leaf trim buffers"
 

@@ -61,7 +61,22 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [net_loads $trunk_net] \
+# Two repeaters split the trunk in thirds. Undivided, it gave the centre
+# buffer 200 ps of slew at SS on placement estimates.
+lassign [[[$trunk_net getFirstOutput] getInst] getLocation] entry_x entry_y
+foreach fraction {0.333 0.667} {
+  set x [expr {$entry_x / double($dbu) + $fraction * ($centre_x - $entry_x / double($dbu))}]
+  set y [expr {$entry_y / double($dbu) + $fraction * ($centre_y - $entry_y / double($dbu))}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [net_loads $trunk_net] \
+    -location [list $x $y] -buffer_name clock_repeater -net_name clock_trunk
+  foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isOutputSignal]} { set trunk_net [[[$iterm getInst] findITerm Y] getNet] }
+  }
+}
+# The centre buffer is a BUFx24, a cell outside the tree builder's list: it
+# takes a net whose driver is one of its own buffers as built and skips it
+# (CTS-0105), which left the whole top on one BUFx16f (930 ps at SS).
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [net_loads $trunk_net] \
   -location [list $centre_x $centre_y] -buffer_name clock_centre -net_name clock_root
 detailed_placement
 
@@ -72,7 +87,6 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 
-hang_srams $sram_clocks
 
 # Slices on the trunk
 set root_net [[$block findBTerm clk] getNet]
@@ -97,6 +111,7 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $slice_pins
 # near the mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
+hang_srams $sram_clocks
 
 proc slice_registers {corner} {
   global slice_pins insertion
@@ -115,19 +130,21 @@ foreach corner $corner_names {
 
 # Final trim
 # The top's leaves are trimmed to a window below their mean, and never below
-# the slices' registers less the window, since a top register that clocks
-# after a slice's takes the hold of every partial-sum path. Where the fast
+# the slices' register mean less 5 ps, so that the two levels' means meet
+# within the trim's 10 ps step. With the floor at the window's 15 ps, the
+# top's mean stood 18 to 28 ps before the slices' at SS, and the top's paths
+# into the slices took the hold buffers (a placement trial). Where the fast
 # corner is loaded the floor is checked there too, scaled to the slow corner
 # by the ratio of the top's arrivals, because chains of different cells part
 # between the corners.
-set floor [expr {[slice_registers slow] - $trim_window}]
+set floor [expr {[slice_registers slow] - 5.0}]
 set trimmed [trim_leaves $root_net $floor]
 if {"fast" in $corner_names} {
   for {set round 0} {$round < 2} {incr round} {
     estimate_parasitics -placement
     set top_slow [mean_clock_arrival core_clk slow]
     set top_fast [mean_clock_arrival core_clk fast]
-    set gap [expr {[slice_registers fast] - $trim_window - $top_fast}]
+    set gap [expr {[slice_registers fast] - 5.0 - $top_fast}]
     if {$gap <= 2.0} break
     set floor [expr {$floor + $gap * $top_slow / $top_fast}]
     puts [format "cts: floor raised to %.1f ps at the slow corner" $floor]

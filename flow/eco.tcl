@@ -55,7 +55,6 @@ puts "eco: [llength [clock_nets]] clock nets and $clock_cells tree cells held"
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 50 -skip_buffer_removal
-allow_delay_cells
 repair_timing -hold -hold_margin 10
 
 # Only new and resized cells move, or legalizing around them would shift

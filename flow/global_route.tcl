@@ -20,7 +20,6 @@ read_flow_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 100
-allow_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

@@ -15,13 +15,12 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # Repair with routed wire estimates
 # The routed guides read hold worse than placement estimates (in the third
 # pass, 2,008 misses down to -71 ps at the hub's rounding registers, against
-# a worst of +3.9 ps), so hold is repaired again here, with delay cells.
+# a worst of +3.9 ps), so hold is repaired again here.
 estimate_parasitics -global_routing
 read_flow_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 100
-allow_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

@@ -16,7 +16,6 @@ repair_timing -setup -repair_tns 0 -max_iterations 60
 
 # The hold margin covers the few picoseconds by which flat timing across the
 # levels reads worse than the block alone.
-allow_delay_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring

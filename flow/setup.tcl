@@ -61,15 +61,11 @@ proc apply_dont_use {} {
   }
 }
 
-# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-# platform's *xp* pattern bars: HB4xp67 gives about 34 ps at FF on 0.378 um,
-# against about 9 ps for a BUFx2 on 0.27 um.
-proc allow_delay_cells {} {
-  global vts
-  foreach vt $vts {
-    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_$vt]
-  }
-}
+# The kit's delay cells (HB1xp67 to HB4xp67) stay barred, as the
+# platform's *xp* pattern bars them. An HB4xp67 gives about 34 ps of hold at
+# FF but 147 ps at SS, about four times a buffer's ratio between the corners,
+# and hold repair with them after the top's tree left sym_tvalid 129 ps
+# short of setup at SS behind one such cell (a placement trial).
 
 # Wire parasitics and routing layers
 proc set_parasitics {} {
