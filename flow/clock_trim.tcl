@@ -87,6 +87,9 @@ proc hang_srams {sram_clocks} {
     }
     lassign $best net driver time
     $iterm connect $net
+    # A connection made in the database leaves the resizer's parasitics
+    # stale, and insert_buffer then stops (EST-0104) until they are estimated.
+    estimate_parasitics -placement
     lassign [$driver getLocation] driver_x driver_y
     set name [[$iterm getInst] getName]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \

@@ -100,6 +100,7 @@ foreach iterm $slice_clocks {
   set y [expr {$y + $pin_y}]
   lappend slice_pins [[$iterm getInst] getName]/clk
 }
+estimate_parasitics -placement
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $slice_pins] \
   -location [list [expr {double($x) / [llength $slice_pins] / $dbu}] [expr {double($y) / [llength $slice_pins] / $dbu}]] \
   -buffer_name slice_clock_buffer -net_name slice_clock

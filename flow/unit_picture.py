@@ -29,9 +29,10 @@ fanout_limit = 24
 # not show in the picture, so it joins the other cells.
 min_unit_share = 0.002
 
-# Colours
-top_colours = ["#0067a5", "#f38400", "#008856", "#be0032", "#875692", "#882d17", "#e68fac", "#dcd300"]
-block_colours = ["#f3c300", "#a1caf1", "#8db600", "#f99379", "#2b3d26", "#b3446c", "#654522"]
+# Colours go to the units in the order of their names, so that a unit keeps
+# its colour from one layout to the next.
+top_colours = ["#882d17", "#f38400", "#0067a5", "#e68fac", "#875692", "#be0032", "#008856", "#dcd300"]
+block_colours = ["#a1caf1", "#8db600", "#f99379", "#b3446c", "#f3c300", "#2b3d26", "#654522"]
 other_colour = "#c4c4c4"
 ink = "#202020"
 acronyms = {"apb": "APB"}
@@ -298,7 +299,7 @@ def draw_level(cell, design, colours, text_height, nested):
     """Cells by unit, SRAM outlines and pin marks of one level, in its own coordinates."""
     units, assigned = assign_units(design)
     keys = {prefix: f"{design['name']} {prefix}" for prefix in units}
-    for index, prefix in enumerate(units):
+    for index, prefix in enumerate(sorted(units)):
         layer(keys[prefix], fill=colours[index % len(colours)], frame=None)
     layer("other", fill=other_colour, frame=None)
 
@@ -383,8 +384,9 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(picture, False)
 view.clear_layers()
-# KLayout paints the layer list in order, so the last entry ends up on top.
-order = ["other"] + [key for key in layers if key.split()[0] in blocks or key.split()[0] == level]
+# KLayout paints the layer list in order, and a pixel shared by two units
+# shows the later one. Larger units go first so that the small ones stay visible.
+order = ["other"] + [key for _, entries in legend_groups for _, key in entries]
 order += ["die", "sram", "block", "pins", "plate", "text"]
 for key in order:
     if key not in layers:
