@@ -181,7 +181,9 @@ proc clock_entry {port} {
 }
 
 # Clock arrival of a pin at one corner, in ps
+# The worst slack comes first, since it brings the timing up to date.
 proc arrival {pin_name corner} {
+  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
