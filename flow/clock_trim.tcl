@@ -52,8 +52,9 @@ proc buffer_nets {net} {
 }
 
 # SRAM clock pins onto the register tree
-# Each SRAM hangs, through a buffer of its own, on the tree net near its pin
-# whose arrival puts the SRAM 20 ps before the registers' mean at SS. An
+# Each SRAM hangs, through a buffer of its own, on the tree net within 80 um
+# of its pin whose arrival puts the SRAM 20 ps before the registers' mean at
+# SS. An
 # early SRAM clock gives its read data, the slice's one-cycle operand path,
 # more time and its inputs more hold margin, which the SRAM needs at every
 # corner. Hung on the nearest leaf instead, the SRAMs clocked 30 to 70 ps
@@ -63,8 +64,9 @@ proc hang_srams {sram_clocks} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {[mean_clock_arrival core_clk slow] - 20.0}]
-  # A buffer and its wire to the pin take about 25 ps at SS.
-  set step 25.0
+  # The SRAM's buffer and its wire to the pin took 55 to 60 ps at SS in the
+  # slice.
+  set step 55.0
   foreach entry $sram_clocks {
     lassign $entry iterm old_net
     lassign [$iterm getAvgXY] found x y
@@ -72,9 +74,11 @@ proc hang_srams {sram_clocks} {
     set best_cost 1e18
     foreach candidate [buffer_nets $old_net] {
       lassign $candidate net driver
+      # Another SRAM's buffer serves that SRAM alone.
+      if {[string match sram_clock* [$driver getName]]} continue
       lassign [$driver getLocation] driver_x driver_y
       set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      if {$distance > 60.0} continue
+      if {$distance > 80.0} continue
       set time [arrival [$driver getName]/Y slow]
       set cost [expr {abs($time + $step - $target) + 0.1 * $distance}]
       if {$cost < $best_cost} {
@@ -83,7 +87,7 @@ proc hang_srams {sram_clocks} {
       }
     }
     if {$best eq ""} {
-      error "no tree net within 60 um of [[$iterm getInst] getName]/clk"
+      error "no tree net within 80 um of [[$iterm getInst] getName]/clk"
     }
     lassign $best net driver time
     $iterm connect $net
