@@ -70,6 +70,8 @@ proc hang_srams {sram_clocks} {
   foreach entry $sram_clocks {
     lassign $entry iterm old_net
     lassign [$iterm getAvgXY] found x y
+    # The worst slack brings the arrivals up to date after the last buffer.
+    sta::worst_slack_cmd max
     set best ""
     set best_cost 1e18
     foreach candidate [buffer_nets $old_net] {
@@ -185,9 +187,7 @@ proc clock_entry {port} {
 }
 
 # Clock arrival of a pin at one corner, in ps
-# The worst slack comes first, since it brings the timing up to date.
 proc arrival {pin_name corner} {
-  sta::worst_slack_cmd max
   set pin [get_pins $pin_name]
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
