@@ -13,3 +13,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # take their paths into the APB registers.
 set_max_delay 9768 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
+
+# The scan ports carry data only while scan_en shifts, so the flow gives
+# their paths the shift period and keeps their hold check.
+set_max_delay 9768 -from [get_ports scan_in*]
+set_max_delay 9768 -to [get_ports scan_out*]

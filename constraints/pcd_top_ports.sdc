@@ -26,7 +26,8 @@ set_input_delay {*}$core_outside -max 355 [get_ports {sym_tvalid sym_tdata* sym_
 set_output_delay {*}$core_outside -max 355 [get_ports sym_tready]
 set_input_delay {*}$core_outside -max 445 [get_ports {chl_tvalid chl_tdata* chl_tuser* sgn_tready}]
 set_output_delay {*}$core_outside -max 445 [get_ports {chl_tready sgn_tvalid sgn_tdata*}]
-# Scan bits 0 to 46 shift core chains and bit 47 the APB chain.
+# Scan bits 0 to 46 shift core chains and bit 47 the APB chain. Every scan
+# port takes 4.5 ns of the 10 ns shift period outside, as APB does.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 47} {incr bit} {
@@ -35,8 +36,8 @@ for {set bit 0} {$bit < 47} {incr bit} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_outside -max 355 $core_scan_in
-set_output_delay {*}$core_outside -max 355 $core_scan_out
+set_input_delay {*}$core_outside -max 4500 $core_scan_in
+set_output_delay {*}$core_outside -max 4500 $core_scan_out
 set core_inputs [get_ports {sym_tvalid sym_tdata* sym_tuser* chl_tvalid chl_tdata* chl_tuser* sgn_tready}]
 set_input_delay {*}$core_outside -min 0 [concat $core_inputs $core_scan_in]
 set_output_delay {*}$core_outside -min 0 [concat [get_ports {sym_tready chl_tready sgn_tvalid sgn_tdata*}] $core_scan_out]

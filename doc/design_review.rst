@@ -88,7 +88,8 @@ not been made yet.
      - The top tree was balanced to the slice clock pins, with 220 to 290 ps
        at SS (110 to 160 ps at FF) of slice tree behind each pin. About 1,500
        top-to-slice input bits would need about 100 ps of hold delay at FF,
-       several thousand cells against a top of 11,000.
+       several thousand cells against a top estimated at 11,000 (20,114
+       after synthesis).
      - serious
      - The top tree reaches each slice pin earlier by the slice's own
        insertion delay, measured at each corner (INUYAMA-PCD specification,
@@ -180,8 +181,10 @@ not been made yet.
      - medium
      - The top's trim floor is the slices' register mean less 5 ps, and
        both levels' minimum and maximum port delays carry the offset and
-       the derate on the uncommon clock path (INUYAMA-PCD specification,
-       Clock tree and Port budgets).
+       the derate on the uncommon clock path: -5 ps at the slice's inputs,
+       which credits the top register's clock-to-output, and -45 ps at its
+       outputs, whose split becomes 361 and 457 ps (INUYAMA-PCD
+       specification, Clock tree and Port budgets).
      - Flat timing across both final netlists at SS and FF in both modes
        (planned on the first layouts with this plan)
    * - A2

@@ -103,7 +103,10 @@ Ports and power
    * - ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
      - north
      -
-   * - ``scan_en``, ``test_mode``, ``scan_in[47:0]``, ``scan_out[47:0]``
+   * - ``scan_in[47:0]``, ``scan_out[47:0]``
+     - north
+     - 4.5 ns in and out, in shift mode only
+   * - ``scan_en``, ``test_mode``
      - north
      -
    * - ``sgn_*``
@@ -134,6 +137,72 @@ bypasses the reset synchronizers and holds the slice gates open, so with it
 high the tester must drive both resets as synchronous inputs. Both must be
 tied to 0 in functional use. The SRAMs are not on the chains and have no
 built-in self-test.
+
+Slice boundary
+--------------
+
+Inside the block, ``pcd_slice`` is one hardened partition placed four times.
+A top that places it must keep to the budgets below at its pins. Every delay
+counts from the mean clock arrival at the slice's registers. A maximum
+outside is what the top's register, its wire and the losses across the
+boundary may take of the 888 ps cycle (of the 10 ns shift period for the scan
+ports), and the inside figure is what the slice keeps. A negative minimum
+lets the top change an input that early before the slice's mean, or makes
+the slice hold an output that long after it. The budgets are derived in
+INUYAMA-PCD specification, Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside, maximum
+     - inside, maximum
+     - minimum
+   * - ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en`` (in)
+     - 550 ps
+     - 311 ps
+     - -5 ps
+   * - ``res_valid``, ``res_context``, ``res_data`` (in)
+     - 450 ps
+     - 411 ps
+     - -5 ps
+   * - ``psum_valid``, ``psum_data``, ``sign_valid``, ``sign_data`` (out)
+     - 500 ps
+     - 361 ps
+     - -45 ps
+   * - ``scan_in[7:0]`` (in, shift mode only)
+     - 5.0 ns
+     - 4.97 ns
+     - -25 ps
+   * - ``scan_out[7:0]`` (out, shift mode only)
+     - 5.0 ns
+     - 4.97 ns
+     - -35 ps
+
+``scan_en`` and ``test_mode`` are held by case analysis in each mode and
+need only settle within the shift period. The top times its side of every
+boundary path against the slice's timing views, and the flat timing of both
+netlists checks the whole path again.
+
+The budgets hold only for the clocking that they assume. A buffer beside the
+north-edge clock port drives a trunk of about 140 um to the die centre. There
+one BUFx24 starts the top's tree and one BUFx16f drives the four slice
+``clk`` pins, which meet at the centre, so the two levels share only the port
+buffer and the trunk. The slice pins see the clock about 165 ps after the
+port at SS and 133 ps at FF, and the slice's registers clock 238 to 265 ps
+later at SS (mean 250 ps) and 147 to 180 ps later at FF (mean 171 ps). The
+top's registers must be trimmed so that their mean is no earlier than the
+slices' register mean less 15 ps, and the two means must stay within 15 ps
+of each other at SS and at FF. The flow writes the slice's mean insertion
+delay at each corner beside its timing views in the slice's build folder
+(``pcd_slice_insertion_slow.txt`` and likewise for typical and fast), and
+the views have no driver on ``clk``.
+
+The clock arrivals above are placement estimates, and so are the uncommon
+clock paths that follow from them (about 250 to 280 ps at SS and 170 to
+195 ps at FF) and the derate losses in each budget. The figures measured
+inside the slice are given in the run records. Only flat timing on levels
+routed with this clocking can confirm the budgets.
 
 Rules for the chip
 ------------------

@@ -17,7 +17,8 @@ sdc = ["constraints/pcd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pcd_top_shift.sdc"]
 
-# Port budgets in shift mode, as in the functional mode, and of the scan ports
+# Port budgets in shift mode, as in the functional mode, and of the scan ports,
+# which are timed in shift mode only
 [[timing.port]]
 name = "sym_*"
 modes = ["shift"]
@@ -52,9 +53,9 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -133,6 +134,14 @@ reason = "commit acknowledge, a level that follows the synchronized request"
 scheme = "qualified"
 from = ["u_parameter_transfer.transfer_*"]
 reason = "the transfer registers hold the committed set while the request is pending, and the core loads it on the synchronized request"
+
+# Scan inputs in the functional mode, where their paths are false
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "the functional mode holds scan_en at 0, so no slice scan flop takes scan_in; the shift mode times these paths at the scan clock"
 
 # Status bits read over APB
 [[crossing]]
