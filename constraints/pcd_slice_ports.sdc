@@ -1,12 +1,10 @@
 # Port drive and load
-# The abstract is written without a driver on clk, because write_timing_model
-# would add that driver's delay to every arc of the view.
+# The timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc of the view (25 ps on the clock).
 set data_inputs [get_ports {rst_n clk_en res_* ctl_* cfg_* ld_* scan_in*}]
 set test_inputs [get_ports {scan_en test_mode}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
 if {![info exists ::pcd_abstract]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $data_inputs $test_inputs [get_ports clk]]
 }
 set_load 5 [all_outputs]
 

@@ -1,13 +1,7 @@
 # Port drive and load
-# The views are written without a driver on the clocks, because
-# write_timing_model would add its delay to every arc.
-if {[info exists ::pcd_abstract]} {
-  set data_inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk apb_clk}} { lappend data_inputs $port }
-  }
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-} else {
+# The timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc of the view.
+if {![info exists ::pcd_abstract]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
