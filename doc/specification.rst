@@ -126,7 +126,7 @@ Schedule
 reads one channel column a cycle, so a pass over its 16 antennas takes a
 16-cycle phase. With 4 lanes a column takes two cycles and a phase 32. The
 design is built with 4 lanes, because the trial synthesis put the slice at
-40,700 cells with 4 lanes and 55,100 with 8, and 4 lies nearer the plan's
+38,821 cells with 4 lanes and 55,095 with 8, and 4 lies nearer the plan's
 27,000 (run records, Trial synthesis). The eight-lane build stays supported
 and tested.
 
@@ -441,8 +441,8 @@ BUFx16f starts the top's tree and another, built after the tree, drives the
 four slice pins, which meet there. The two levels therefore share the port
 buffer and the trunk. A slice's registers clock later than its pin by the
 slice's own insertion delay, which the slice's timing views give at each
-corner. The top's trim then takes the slices' register mean, less the
-15 ps window, as its floor at SS and again at FF. A trim can only add
+corner. The top's trim then takes the slices' register mean, less 5 ps,
+as its floor at SS and again at FF. A trim can only add
 delay, so the floor bounds the top's registers from below only: the tree
 builder's own arrival bounds them from above, and the clock stage reports
 both levels' means at SS and FF so that the run records can hold the two
@@ -502,10 +502,21 @@ Slice
 ~~~~~
 
 The plan put the slice at about 93 x 121 um for 27,000 cells of about
-0.12 um2. The trial synthesis gave 38,800 cells and 4,480 um2 with four
-lanes. With 190 um2 for the scan flops, 2,809 um2 of SRAM, a starting
-utilization of 54% and the aspect of 1:1.3 (long edge vertical), the slice
-is 104.33 x 135.54 um, with a core of 103.25 x 134.46 um. All ports are on the
+0.12 um2, and the statement of work put the design at about 119,000 placed
+cells, 11,000 of them at the top. After synthesis with four lanes the slice
+has 38,821 cells (4,480 um2) and the top 20,114, so about 175,000 cells are
+placed with the four slices. Of the 56,000 cells beyond the estimate,
+47,300 are in the slices and 9,100 at the top. Most of them are arithmetic, because the 0.888 ns
+clock needs a delay-driven mapping without full-adder cells. In a slice the
+four complex multipliers take 15,180 cells, the rest of the lane array
+7,676 and the step unit 6,355, and at the top the hub takes 14,531, most of
+them in the six pipeline stages of the round trip and the four per-slice
+residual registers (run records, Trial synthesis). The clock trees and hold
+buffers of the layout come on top of these counts.
+
+With the slice's 4,480 um2 of cells, 190 um2 for the scan flops, 2,809 um2
+of SRAM, a starting utilization of 54% and the aspect of 1:1.3 (long edge
+vertical), the slice is 104.33 x 135.54 um, with a core of 103.25 x 134.46 um. All ports are on the
 east edge. The hub end of that edge is its south end in
 R0 and holds ``clk`` first, 2 um from the corner, then ``res_`` and
 ``psum_``; the channel write, signs, slot command and test ports follow
@@ -582,35 +593,111 @@ Port budgets
 
 Every slice input goes to a flop and every output comes from a flop, and the
 top has a flop on the other end of each path, so each slice port path takes
-one cycle across the boundary. The cycle of 888 ps less the 27 ps setup
-uncertainty is split as follows. The figures inside the slice were measured
-after placement (run records, Slice placement).
+one cycle across the boundary. Both levels count a port's delays from the
+mean clock arrival at their own registers. Besides each side's logic and
+wire, a boundary path loses time to three things:
+
+- The two levels' register means may differ by up to 15 ps either way
+  (Clock tree).
+- Beyond the die centre each level has a clock path of its own, about 250 to
+  280 ps at SS and 170 to 195 ps at FF. Sign-off derates it by 5%, which is
+  14 ps at SS and 10 ps at FF on each side.
+- A level's own timing derates the clock of the register that its port
+  delays refer to as it would a launching register's, late for setup and
+  early for hold, with no credit for the clock path it shares with the other
+  registers. At an input this charges the slice's own tree a second time,
+  which we keep as margin. At an output it grants the slice the same amount,
+  so an output's budget pays it back.
+
+.. list-table:: Losses across the boundary
+   :header-rows: 1
+
+   * - loss
+     - setup, SS
+     - hold, FF
+   * - offset between the register means
+     - 15 ps
+     - 15 ps
+   * - derate on the top's clock path
+     - 14 ps
+     - 10 ps
+   * - derate at the slice's reference register (outputs only)
+     - 14 ps
+     - 10 ps
+   * - total at an input
+     - 29 ps
+     - 25 ps
+   * - total at an output
+     - 43 ps
+     - 35 ps
+
+Uncertainty (27 ps for setup, 8 ps for hold) is charged once, by the level
+that captures, and is not repeated in a budget. The cycle of 888 ps less the
+27 ps setup uncertainty is split as follows. The figures inside the slice
+were measured after placement (run records, Slice placement).
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - outside the slice
+     - outside the slice, maximum
      - inside the slice
+     - minimum
      - measured inside
    * - input (``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en``)
-     - 550 ps: the top's port register (about 70 ps) and up to 190 um of
-       buffered spine wire (about 170 ps), with margin
+     - 550 ps: the top's port register (about 70 ps), up to 190 um of
+       buffered spine wire (about 170 ps) and the 29 ps of losses, with
+       margin
      - 311 ps: input buffer, wire and the first register's setup
+     - -5 ps
      - about 72 ps
    * - residual input (``res_valid``, ``res_context``, ``res_data``)
-     - 450 ps: the hub's residual register beside the spine and its wire
+     - 450 ps: the hub's residual register beside the spine, its wire and
+       the losses
      - 411 ps: as above, where the first register is the residual registers'
        clock gate, which clocks ahead of them
+     - -5 ps
      - see the run records, Slice routing
-   * - output (``psum_*``, ``sign_*``, ``scan_out``)
-     - 500 ps: the top's wire and register setup
+   * - output (``psum_*``, ``sign_*``)
+     - 500 ps: the top's wire and register setup in 457 ps, and the 43 ps
+       of losses
      - 361 ps: register and wire to the pin
+     - -45 ps
      - 265 ps
 
-The minimum delays are 0 on both sides, because the other side's fast
-clock-to-output (15 to 20 ps) covers the port registers' allowed skew. The
-slice's constraints and its sign-off configuration carry these budgets.
+An input's minimum is what the top's register supplies beyond the hold
+losses. A top register at the offset, derated early, clocks 25 ps before the
+slice's mean at FF. The fastest clock-to-output of SDFHx1 at FF is 22.9 ps in
+SLVT and 26.8 ps in LVT (the Liberty's smallest clock slew and load), 21.8 ps
+after the early derate. The wire counts for nothing, because the top's
+register for each slice input stands near that slice's hub end. This gives
+21.8 - 25 = -3.2 ps, taken as -5 ps.
+
+An output must hold until the latest top register has captured it, which is
+the 35 ps of losses plus that register's hold time, up to about 8 ps for
+SDFHx1 at FF, with no credit for the wire. This gives -43 ps, taken as
+-45 ps. A slice output passes a register, an inverter and an output buffer,
+about 75 ps at FF on the last routed slice, which covers the 53 ps that the
+minimum and the hold uncertainty ask for at a register on the mean.
+
+The scan ports are timed in the shift mode only, at its 10 ns period, and
+the functional mode puts a false path on them, since ``scan_in`` is read and
+``scan_out`` used only while ``scan_en`` shifts. At the top every scan port
+has 4.5 ns outside, as the APB ports have. A slice's scan port adds the top's
+wire from the north edge (up to about 280 um, about 0.25 ns at SS) and the
+losses, so 5.0 ns outside covers it with margin and leaves 4.97 ns inside.
+Its minimums are the top port's 0 less the hold losses, -25 ps for
+``scan_in`` and -35 ps for ``scan_out``.
+
+The slice's constraints and its sign-off configuration carry these budgets,
+minimum and maximum. At the top the same paths run between the top's
+registers and the pins of the slice's timing view, which holds the slice's
+part of each path at its corner. The top's own timing therefore checks each
+boundary path whole, from or to its real registers, and needs no port delay
+for it. The flat timing of both levels' netlists with their extracted
+parasitics (``make flat-timing``) checks these paths once more with both
+clock trees and the shared trunk in one session. A top register that clocks
+far from the top's mean shows in both, and is no part of the budgets.
 
 Routing layers are M1 to M6 in a slice and M1 to M7 at the top. The top's
 power mesh is on M8 and M9, tied to the slices' M6 power pins through M7

@@ -138,7 +138,14 @@ The project's own checks are the four-state Icarus run in which no control
 output is unknown after reset (``tests/xcheck``), the round-trip probe
 (``tests/roundtrip``, 7 cycles for all four slices), and the bench built with
 eight lanes (``tests/lanes4/run.sh 8``). Each has an option that shows it
-failing on a bad input. ``tests/run_bench.sh --random-start SEED`` runs the
+failing on a bad input. The round-trip probe also runs on the final
+netlists of both levels with the kit's cell models
+(``make roundtrip-netlist``), once from all ones and once from random start
+values, and reads 7 cycles on all four slices there too. A copy of the top
+netlist with one more register on slice 2's residual inputs reads 8 cycles
+for that slice and fails (``make roundtrip-netlist-fault``), while the bench
+itself still passes on it.
+``tests/run_bench.sh --random-start SEED`` runs the
 bench with every flop, memory and SRAM word at a random value from time zero. The SRAM wrappers assert in every run that a read and
 a write never meet.
 
@@ -181,8 +188,9 @@ idle-ratio``), the threshold-voltage mix and utilization (``make
 cell-mix``), and the floorplan check on placed levels (``make
 check-floorplan``). On the final netlists of slice run 5 and of the top
 (third pass, finished without its ECO) the scan shift passes through all 8
-and 48 chains, the idle ratio is 1.51%, and flat timing misses setup by
-135.5 ps and hold by 99.6 ps at SS and 87.1 ps at FF (runs, Top back end).
+and 48 chains, the idle ratio is 5.91% (runs, Idle power), and flat timing
+misses setup by 135.5 ps and hold by 99.6 ps at SS and 87.1 ps at FF
+(runs, Top back end).
 
 Flat timing runs in OpenSTA, which passes no rising edge through a clock
 gate whose enable is tied high. It therefore leaves untimed the channel

@@ -188,6 +188,7 @@ The records:
 - `Top back end`_
 - `Bench and mutants`_
 - `RTL freeze`_
+- `Idle power`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -197,3 +198,4 @@ The records:
 .. _Slice routing: slice_route.rst
 .. _Top back end: top_route.rst
 .. _RTL freeze: rtl_freeze.rst
+.. _Idle power: idle_power.rst

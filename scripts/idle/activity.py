@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Register, macro and input activity of an RTL SAIF dump, as sta commands for the netlists."""
+"""Activity of every cell output and input port in a gate-level SAIF dump, as sta commands."""
 import argparse
 import re
 import sys
@@ -43,10 +43,44 @@ def read_saif(path):
     return nets, scale
 
 
-def instances(path, pattern):
+def model_outputs(paths):
+    """Output names of each module in the cell and macro models."""
+    outputs = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            names = set()
+            for declaration in re.findall(r"\boutput\b([^;)]*)", body):
+                for word in re.findall(r"\[[^]]*\]|\w+", declaration):
+                    if word in ("input", "inout", "output"):
+                        break
+                    if word not in ("reg", "wire", "logic") and not word.startswith("["):
+                        names.add(word)
+            outputs[module] = names
+    return outputs
+
+
+def driven_nets(path, outputs):
+    """Instance, output pin and net of every connected cell output in a netlist."""
     with open(path) as handle:
         text = handle.read()
-    return [name.strip() for name in re.findall(pattern, text, re.M)]
+    pins = []
+    unknown = set()
+    for cell, name, connections in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        if cell in ("module", "pcd_slice"):
+            continue
+        if cell not in outputs:
+            unknown.add(cell)
+            continue
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^)]*?)\s*\)", connections):
+            if pin not in outputs[cell] or not net:
+                continue
+            parts = [part.strip() for part in net.strip("{}").split(",")]
+            for bit, part in enumerate(reversed(parts)):
+                pin_name = f"{pin}[{bit}]" if net.startswith("{") else pin
+                pins.append((name.lstrip("\\").strip(), pin_name, part.lstrip("\\").strip()))
+    return pins, unknown
 
 
 def main():
@@ -55,6 +89,7 @@ def main():
     parser.add_argument("top_netlist")
     parser.add_argument("slice_netlist")
     parser.add_argument("--window", nargs=2, type=float, required=True, metavar=("START_NS", "END_NS"))
+    parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
     parser.add_argument("--scope", default="pcd_power_dump.bench.dut")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -68,53 +103,28 @@ def main():
     if cycles < 100:
         raise SystemExit(f"FAIL: SAIF covers only {cycles:.0f} core cycles")
 
-    flop = r"^\s*(?:SDFH|DFFHQN)\w*\s+\\?(\S+)\s*\("
-    macro = r"^\s*fakeram\w*\s+\\?(\S+)\s*\("
     levels = [("", args.top_netlist)] + [(slice + "/", args.slice_netlist) for slice in SLICES]
     lines = []
     found = 0
-    grouped = 0
     missing = []
+    unknown = set()
 
-    # Yosys numbers the bits of an unpacked array's element in one flat
-    # range, which Verilator splits by dimension. Such a flop takes the mean
-    # activity of its element's bits.
-    groups = {}
-    for key, figures in nets.items():
-        element = re.sub(r"(\[\d+\])(\[\d+\])+$", r"\1", key)
-        groups.setdefault(element, []).append(figures)
-
-    def group_mean(key):
-        members = groups.get(re.sub(r"\[\d+\]$", "", key))
-        if not members or not re.search(r"\]\[\d+\]$", key):
-            return None
-        return {name: sum(member[name] for member in members) / len(members) for name in ("T1", "TC")}
-
-    def annotate(pin, key, invert):
-        nonlocal found, grouped
-        figures = nets.get(key)
-        if figures is None:
-            figures = group_mean(key)
-            grouped += figures is not None
-        if figures is None:
-            missing.append(key)
-            return
-        duty = min(1.0, figures["T1"] / duration)
-        duty = 1 - duty if invert else duty
-        activity = figures["TC"] / cycles
-        instance, port = pin.rsplit("/", 1)
-        instance = instance.replace("[", "\\[").replace("]", "\\]")
-        lines.append(f"pin_activity {{{instance}/{port}}} {activity:.6f} {duty:.6f}")
-        found += 1
-
+    # Each cell output takes the toggles of the net that it drives.
+    outputs = model_outputs(args.models)
     for prefix, path in levels:
-        rtl_prefix = args.scope + ("." + prefix.rstrip("/") if prefix else "")
-        for name in instances(path, flop):
-            register = re.sub(r"_reg$", "", name)
-            annotate(f"{prefix}{name}/QN", f"{rtl_prefix}.{register}", True)
-        for name in instances(path, macro):
-            for bit in range(128 if "queue" in name else 64):
-                annotate(f"{prefix}{name}/rd_out[{bit}]", f"{rtl_prefix}.{name}.rd_out[{bit}]", False)
+        scope = args.scope + ("." + prefix.rstrip("/") if prefix else "")
+        pins, unknown_here = driven_nets(path, outputs)
+        unknown |= unknown_here
+        for instance, pin, net in pins:
+            figures = nets.get(f"{scope}.{net}")
+            if figures is None:
+                missing.append(f"{scope}.{net}")
+                continue
+            duty = min(1.0, figures["T1"] / duration)
+            activity = figures["TC"] / cycles
+            instance = (prefix + instance).replace("[", "\\[").replace("]", "\\]")
+            lines.append(f"pin_activity {{{instance}/{pin}}} {activity:.6g} {duty:.6f}")
+            found += 1
 
     # Inputs of the top, clocks aside
     with open(args.top_netlist) as handle:
@@ -124,17 +134,19 @@ def main():
         if not key.startswith(args.scope + ".") or re.sub(r"\[\d+\]$", "", port) not in inputs:
             continue
         duty = min(1.0, figures["T1"] / duration)
-        lines.append(f"port_activity {{{port}}} {figures['TC'] / cycles:.6f} {duty:.6f}")
+        lines.append(f"port_activity {{{port}}} {figures['TC'] / cycles:.6g} {duty:.6f}")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     total = found + len(missing)
-    print(f"activity: {cycles:.0f} core cycles, {found} of {total} register and macro outputs annotated, "
-          f"{grouped} of them from their array element's mean")
+    print(f"activity: {cycles:.0f} core cycles, {found} of {total} cell outputs annotated")
     for key in missing[:10]:
         print(f"activity: no SAIF net for {key}")
-    if total == 0 or len(missing) > 0.01 * total:
-        print(f"FAIL: {len(missing)} of {total} outputs have no activity in {args.saif}")
+    for cell in sorted(unknown)[:10]:
+        print(f"activity: no model of {cell}")
+    if unknown or total == 0 or len(missing) > 0.001 * total:
+        print(f"FAIL: {len(missing)} of {total} outputs have no activity in {args.saif}, "
+              f"{len(unknown)} cells have no model")
         return 1
     return 0
 

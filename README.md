@@ -34,13 +34,14 @@ The RTL is frozen (runs: RTL freeze). The design is **not signed off**:
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four | `tests/roundtrip` |
 | slice cells (estimate) | 27,000 | 38,821 synthesized | runs: Trial synthesis |
 | top cells (estimate) | 11,000 | 20,114 synthesized | runs: Trial synthesis |
+| placed cells (estimate) | about 119,000 | about 175,000 synthesized, with four slices | runs: Trial synthesis |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
 | SLVT share | at most 35% of cells | slice 10.5% (run 5), top 3.5% (final) | `make cell-mix` |
 | slice clock | skew and port skew within sign-off's limits | sign-off clocks check passes (run 5); flow extraction: mean 475 ps, skew 76 ps at SS | runs: Slice routing, run 5 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
 | scan shift | every chain shifts through | slice: 8 chains (final netlist of run 5); top: 48 chains (final netlist) | `make scan-shift` |
-| idle power | at most 15% of full load | 1.51% (4.1 of 271.4 mW, final top, TT extraction) | `make idle-ratio`; runs: Top back end, third pass finished |
+| idle power | at most 15% of full load | 5.91% (4.1 of 69.4 mW, final top, TT extraction, netlist activity) | `make idle-ratio`; runs: Idle power |
 | static IR drop | 1% slice, 2% top | slice passes (run 5) at 38.5 mW; top 1.38% at 170.1 mW (final) | sign-off ir; runs: Slice routing, run 5; Top back end, third pass finished |
 | coverage | at least 90% of lines and branches | 100% and 100% (slice); 99.5% and 99.1% (top) | sign-off coverage |
 
