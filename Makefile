@@ -108,20 +108,20 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 
 slice-place: $(SLICE)/place.odb
 
-# ECO on extracted wires: extraction, edits and a full reroute
+# ECO on extracted wires: extraction, edits and the reroute of the changed nets
 define eco_stages
 	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
 endef
 
-# With TOP_ECO=0 (the default) the top is finished from its routed database
-# as it is, and sign-off judges the misses that an ECO would repair. The
-# top's ECO reroutes every signal net, the clock tree's too, which moves the
-# arrivals it repaired against: in the fourth-pass trial (TOP_ECO=1) it routed
-# clean but read setup -184.1 ps at sign-off, against -135.5 ps without it
+# The ECO keeps every routed wire but those of the nets it changes, and the
+# clock nets' wires are shown unchanged after it, so it is the default at
+# both levels. TOP_ECO=0 finishes the top from its routed database as it is,
+# for comparison: the fourth-pass trial of the earlier ECO, which rerouted
+# every net, read setup -184.1 ps at sign-off against -135.5 ps without it
 # (runs, Top back end). The setting is part of the ECO stage's stamp.
-TOP_ECO ?= 0
+TOP_ECO ?= 1
 define top_without_eco
 	@echo "[pcd_top] eco left out (TOP_ECO=0): final from the routed database"
 	cp $(TOP)/route.odb $(TOP)/eco.odb
@@ -222,6 +222,7 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,fast,typical}.lib \
+	    $(BUILD)/$$level/$${level}_insertion_{slow,fast,typical}.txt \
 	    $(BUILD)/$$level/$${level}_{func,shift}.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
