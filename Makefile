@@ -32,9 +32,10 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
   $(SLICE)/pcd_slice_insertion_slow.txt $(SLICE)/pcd_slice_insertion_fast.txt
 
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
-  cell-mix clock-figures ci-place ci-place-fault early \
+  cell-mix clock-figures ci-place ci-place-fault early early-slice early-top \
   check-floorplan check-floorplan-fault eco-clock-wires-fault size clean-flow FORCE \
-  ci model-check sim-check signoff-function scan-shift flat-timing idle-ratio
+  ci model-check sim-check signoff-function signoff-function-slice signoff-function-top \
+  scan-shift flat-timing idle-ratio
 
 all: top-place
 
@@ -241,9 +242,12 @@ ci-place-fault: $(SLICE)/global_place.odb tests/cases/slice_unmatched.sdc
 	@grep "CI FAIL constraint" $(BUILD)/cases/ci_unmatched.log
 
 # Early sign-off of both levels' constraints
-early: $(SLICE)/global_place.odb $(TOP)/synth.v
-	$(SIGNOFF) run -j 4 signoff/pcd_slice.toml --early $(SLICE)/global_place.odb --out build/signoff/pcd_slice.early
-	$(SIGNOFF) run -j 4 signoff/pcd_top.toml --early $(TOP)/synth.v --out build/signoff/pcd_top.early
+EARLY_CORES ?= 4
+early: early-slice early-top
+early-slice: $(SLICE)/global_place.odb
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/pcd_slice.toml --early $(SLICE)/global_place.odb --out build/signoff/pcd_slice.early
+early-top: $(TOP)/synth.v
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/pcd_top.toml --early $(TOP)/synth.v --out build/signoff/pcd_top.early
 
 # Floorplan and scan targets of the placed levels; CI may name the slice alone.
 LEVELS ?= pcd_slice pcd_top
@@ -293,10 +297,12 @@ size:
 # Reference model: hand-computed values, the float check and its self-test,
 # and the committed case files against the generator
 model-check:
+	@mkdir -p build
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_float.py
 	@if $(PYTHON) model/check_float.py --drop-rounding > build/model_drop_rounding.log 2>&1; then \
 	  echo "the float check passed a model without rounding"; exit 1; fi
+	@grep -q "^FAIL" build/model_drop_rounding.log
 	$(PYTHON) model/make_cases.py --check
 
 # Own simulations: four-state reset check, hub round trip, eight-lane build
@@ -308,9 +314,12 @@ sim-check:
 	tests/lanes4/run.sh 8
 
 # Sign-off of the RTL and the bench at both levels
-signoff-function:
-	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
-	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
+FUNCTION_CORES ?= 8
+signoff-function: signoff-function-slice signoff-function-top
+signoff-function-slice:
+	$(SIGNOFF) run -j $(FUNCTION_CORES) signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
+signoff-function-top:
+	$(SIGNOFF) run -j $(FUNCTION_CORES) signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
 
 # Own checks on a level's netlists, each also on an input that must fail.
 # They default to the final netlists and sign-off's parasitics.
@@ -392,8 +401,53 @@ signoff: handoff
 	  exit $$status
 
 # Continuous integration
-ci: model-check sim-check signoff-function ci-place ci-place-fault early check-floorplan-fault
-	$(MAKE) check-floorplan LEVELS=pcd_slice
+# The checks run side by side in five lanes that fill the machine's 15 cores:
+# the slice's flow on 4 threads with its two floorplan checks at the end, the
+# top's function check on 5 cores, the model, simulations and the slice's
+# function check on 4, one core for the top's synthesis and both early runs,
+# and one for the placement gate with its fault case. The order-only
+# prerequisites below keep each lane to one check at a time. Every check logs
+# to build/ci/CHECK.log and runs even when another fails, and the logs are
+# printed one after another at the end.
+CI_LOG := build/ci
+CI_CHECKS := model-check sim-check signoff-function-slice signoff-function-top early-top early-slice \
+  ci-place ci-place-fault check-floorplan check-floorplan-fault
+
+ci:
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	  THREADS=4 $(MAKE) --no-print-directory -k -j -O $(addprefix ci-run-,$(CI_CHECKS)); \
+	  failed=0; \
+	  for check in $(CI_CHECKS); do \
+	    if [ -f $(CI_LOG)/$$check.passed ]; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	    echo; echo "== $$check $$result"; \
+	    cat $(CI_LOG)/$$check.log 2>/dev/null || echo "not run: a stage or check before it failed"; \
+	  done; \
+	  echo; echo "ci took $$(( $$(date +%s) - start )) s"; \
+	  echo "ci: $$(( $(words $(CI_CHECKS)) - failed )) passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
+# A check's inputs are built by this make, once, and the check itself by a
+# make of its own with the output in its log.
+ci-run-%:
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $* $(CI_ARGS) > $(CI_LOG)/$*.log 2>&1; then \
+	    touch $(CI_LOG)/$*.passed; result=passed; else result=failed; fi; \
+	  echo "[ci] $* $$result in $$(( $$(date +%s) - start )) s"
+
+ci-run-early-top: $(TOP)/synth.v
+ci-run-early-slice ci-run-ci-place ci-run-ci-place-fault: $(SLICE)/global_place.odb
+ci-run-check-floorplan ci-run-check-floorplan-fault: $(SLICE)/place.odb
+
+ci-run-signoff-function-top: CI_ARGS := FUNCTION_CORES=5
+ci-run-signoff-function-slice: CI_ARGS := FUNCTION_CORES=4
+ci-run-early-top ci-run-early-slice: CI_ARGS := EARLY_CORES=1
+ci-run-check-floorplan: CI_ARGS := LEVELS=pcd_slice
+
+ci-run-sim-check: | ci-run-model-check
+ci-run-signoff-function-slice: | ci-run-sim-check
+ci-run-early-slice: | ci-run-early-top
+ci-run-ci-place-fault: | ci-run-ci-place
 
 clean-flow:
 	rm -rf $(BUILD)

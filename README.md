@@ -56,6 +56,8 @@ sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at
 levels, the slice through placement with its constraint, macro and supply
 gate, early sign-off of both levels' constraints, and the floorplan and scan
 check, each of the project's own gates also on an input that must fail.
+The checks run side by side within 15 cores, each with its log in
+`build/ci/`, and the logs are printed one after another at the end.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views, runs the sign-off command at both levels and then the
