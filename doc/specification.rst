@@ -723,8 +723,11 @@ twice the pitch dropped 21 mV on VDD, against 9.9 mV with every M9 strap held
 at the supply, so a coarser array would spend most of the top's share on M9
 alone. These figures rest on the slice's abstract and the placed netlists, so
 they are estimates. By them the top still exceeds its 2% share, most of all at
-the two west slices. The array assumes that the package takes micro-bumps at
-a 21.6 um pitch.
+the two west slices. The 67 mW a slice came from an activity estimate that
+overstated the multipliers' toggles (run records, Idle power); sign-off reads
+38.5 mW a slice with its SRAMs, and 1.38% of drop at the top (run records,
+Top back end). The array assumes that the package takes micro-bumps at a
+21.6 um pitch.
 
 The pad positions follow from the grid. The VSS straps of M9 are centred at
 x = 2.54 + 10.8 k and the VDD straps 3.2 um further on, and M8 repeats this in
