@@ -33,6 +33,7 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
 
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
   cell-mix clock-figures ci-place ci-place-fault early early-slice early-top \
+  ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
   check-floorplan check-floorplan-fault eco-clock-wires-fault size clean-flow FORCE \
   ci model-check sim-check signoff-function signoff-function-slice signoff-function-top \
   scan-shift flat-timing idle-ratio
@@ -241,6 +242,34 @@ ci-place-fault: $(SLICE)/global_place.odb tests/cases/slice_unmatched.sdc
 	  echo "ci_check passed constraints that match nothing"; exit 1; fi
 	@grep "CI FAIL constraint" $(BUILD)/cases/ci_unmatched.log
 
+# The gate must fail on outputs left without their output delays.
+ci-place-unconstrained-fault: $(SLICE)/global_place.odb tests/cases/slice_unconstrained.sdc
+	@mkdir -p $(BUILD)/cases
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_SDC=tests/cases/slice_unconstrained.sdc \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_unconstrained.log 2>&1; then \
+	  echo "ci_check passed outputs without output delays"; exit 1; fi
+	@grep "CI FAIL check_setup: .* unconstrained endpoints" $(BUILD)/cases/ci_unconstrained.log
+
+# The gate must fail on a slice with one SRAM over another.
+ci-place-macro-fault: $(SLICE)/global_place.odb tests/cases/slice_macro_overlap.tcl
+	@mkdir -p $(BUILD)/cases
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_IN=$(SLICE)/global_place.odb CASE_OUT=$(BUILD)/cases/slice_macro_overlap.odb \
+	  $(OPENROAD) tests/cases/slice_macro_overlap.tcl > $(BUILD)/cases/slice_macro_overlap.log 2>&1
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_DB=$(BUILD)/cases/slice_macro_overlap.odb \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_macro_overlap.log 2>&1; then \
+	  echo "ci_check passed an SRAM over another"; exit 1; fi
+	@grep "CI FAIL macro: .* overlaps" $(BUILD)/cases/ci_macro_overlap.log
+
+# The gate must fail on a slice with one cell's VDD pin left unconnected.
+ci-place-supply-fault: $(SLICE)/global_place.odb tests/cases/slice_supply_open.tcl
+	@mkdir -p $(BUILD)/cases
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_IN=$(SLICE)/global_place.odb CASE_OUT=$(BUILD)/cases/slice_supply_open.odb \
+	  $(OPENROAD) tests/cases/slice_supply_open.tcl > $(BUILD)/cases/slice_supply_open.log 2>&1
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_DB=$(BUILD)/cases/slice_supply_open.odb \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_supply_open.log 2>&1; then \
+	  echo "ci_check passed a cell with its VDD pin unconnected"; exit 1; fi
+	@grep "CI FAIL supply" $(BUILD)/cases/ci_supply_open.log
+
 # Early sign-off of both levels' constraints
 EARLY_CORES ?= 4
 early: early-slice early-top
@@ -389,10 +418,24 @@ picture: $(SLICE)/final.def $(TOP)/final.def flow/unit_picture.py
 	LEVEL=pcd_slice OUT_DIR=$(SLICE) PICTURE_PNG=runs/pcd_slice_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
 	LEVEL=pcd_top OUT_DIR=$(TOP) PICTURE_PNG=runs/pcd_top_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
 
+# Hub round trip of the four slices on the final netlists
+.PHONY: roundtrip-netlist roundtrip-netlist-fault
+roundtrip-netlist:
+	tests/roundtrip/run.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET)
+
+# The check must fail on a top netlist whose slice 2 takes its residual one register later.
+roundtrip-netlist-fault:
+	@mkdir -p build
+	@if tests/roundtrip/run.sh --extra-register 2 $(CHECK_TOP_NET) $(CHECK_SLICE_NET) \
+	    > build/roundtrip_extra_register.log 2>&1; then \
+	  echo "the round-trip check passed a slice with an extra residual register"; exit 1; fi
+	@grep "ROUNDTRIP FAIL: the slices differ" build/roundtrip_extra_register.log
+
 # Everything from a clean checkout to GDS, the hand-off views, sign-off at
 # both levels and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
-own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew
+own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew \
+  roundtrip-netlist
 signoff: handoff
 	@status=0; \
 	  $(SIGNOFF) run -j 8 signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \
@@ -405,13 +448,14 @@ signoff: handoff
 # the slice's flow on 4 threads with its two floorplan checks at the end, the
 # top's function check on 5 cores, the model, simulations and the slice's
 # function check on 4, one core for the top's synthesis and both early runs,
-# and one for the placement gate with its fault case. The order-only
+# and one for the placement gate with its fault cases. The order-only
 # prerequisites below keep each lane to one check at a time. Every check logs
 # to build/ci/CHECK.log and runs even when another fails, and the logs are
 # printed one after another at the end.
 CI_LOG := build/ci
 CI_CHECKS := model-check sim-check signoff-function-slice signoff-function-top early-top early-slice \
-  ci-place ci-place-fault check-floorplan check-floorplan-fault
+  ci-place ci-place-fault ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
+  check-floorplan check-floorplan-fault
 
 ci:
 	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG)
@@ -437,6 +481,7 @@ ci-run-%:
 
 ci-run-early-top: $(TOP)/synth.v
 ci-run-early-slice ci-run-ci-place ci-run-ci-place-fault: $(SLICE)/global_place.odb
+ci-run-ci-place-unconstrained-fault ci-run-ci-place-macro-fault ci-run-ci-place-supply-fault: $(SLICE)/global_place.odb
 ci-run-check-floorplan ci-run-check-floorplan-fault: $(SLICE)/place.odb
 
 ci-run-signoff-function-top: CI_ARGS := FUNCTION_CORES=5
@@ -448,6 +493,9 @@ ci-run-sim-check: | ci-run-model-check
 ci-run-signoff-function-slice: | ci-run-sim-check
 ci-run-early-slice: | ci-run-early-top
 ci-run-ci-place-fault: | ci-run-ci-place
+ci-run-ci-place-unconstrained-fault: | ci-run-ci-place-fault
+ci-run-ci-place-macro-fault: | ci-run-ci-place-unconstrained-fault
+ci-run-ci-place-supply-fault: | ci-run-ci-place-macro-fault
 
 clean-flow:
 	rm -rf $(BUILD)

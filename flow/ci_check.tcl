@@ -1,12 +1,19 @@
 # CI gate on the globally placed slice: constraints, macros and supplies
 source [file dirname [info script]]/setup.tcl
-load_checkpoint global_place
+# CI_DB replaces the placed slice for a fault case
+if {[info exists ::env(CI_DB)]} {
+  read_db $::env(CI_DB)
+  apply_dont_use
+  set_parasitics
+} else {
+  load_checkpoint global_place
+}
 set block [ord::get_db_block]
 set failures {}
 
 # Constraints that match nothing; CI_SDC replaces the flow's file for a fault case
 set sdc_log ""
-set sdc_read [expr {[info exists ::env(CI_SDC)] ? {read_sdc $::env(CI_SDC)} : {read_flow_constraints}}]
+set sdc_read [expr {[info exists ::env(CI_SDC)] ? [list read_sdc $::env(CI_SDC)] : {read_flow_constraints}}]
 if {[catch {tee -quiet -variable sdc_log $sdc_read} message]} {
   lappend failures "constraint: reading the constraints stopped at $message"
 }
