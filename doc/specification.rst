@@ -432,8 +432,10 @@ ICGx4 and every inferred gate an ICGx2. The tree builder balances the
 gated branches, and a final trim lifts each leaf whose registers clock
 more than 15 ps before the registers' mean to within 10 ps of that mark,
 with SLVT buffers like the tree's. Later leaves are left as they are. Nets
-that drive only tree cells are routed at double width and spacing on the
-upper clock layers (M5 and M6 in a slice, M5 to M7 at the top).
+that drive only tree cells are routed at double spacing on the upper clock
+layers (M5 and M6 in a slice, M5 to M7 at the top). They keep the default
+width, because M4 to M7 take rectangles only and a wider wire meeting its
+vias breaks that rule.
 
 The two levels meet at the die centre. At the top the clock port's buffer
 drives a trunk of about 140 um down the spine to the centre, where one
@@ -447,9 +449,9 @@ delay, so the floor bounds the top's registers from below only: the tree
 builder's own arrival bounds them from above, and the clock stage reports
 both levels' means at SS and FF so that the run records can hold the two
 within 15 ps. A slice whose registers still clock more than 15 ps before
-the top's mean gets a short delay at its pin. The trunk runs on the upper
-clock layers at double width, where 140 um reads about 40 ps of slew at SS
-on M7 and up to 59 ps on M5, against the limit of 60 ps.
+the top's mean gets a short delay at its pin. Two repeaters split the
+trunk in thirds, so each 47 um segment stays well inside the slew limit of
+60 ps at SS on any of the upper clock layers.
 
 .. list-table:: Clock arrival at the registers, SS, placement estimates
    :header-rows: 1

@@ -126,9 +126,12 @@ proc resize_clock_gates {} {
 }
 
 # Trunk wires
-# Nets that drive only tree cells take double width and spacing on the upper
-# clock layers, for half the resistance and less coupling. Leaf nets keep the
-# default rule, since they reach the register pins on M4.
+# Nets that drive only tree cells take double spacing on the upper clock
+# layers, for less coupling. Leaf nets keep the default rule, since they
+# reach the register pins on M4. The width stays the default: M4 to M7 take
+# rectangles only, and double-width wires left 21 markers on M5 and 3 on M6
+# where they met their vias (Rect Only), still there after 49 passes of the
+# detailed router in the slice's sixth run.
 proc trunk_nets {net} {
   set nets {}
   if {![llength [leaf_sinks $net]]} { lappend nets $net }
@@ -142,14 +145,12 @@ proc trunk_nets {net} {
 proc apply_trunk_rule {root_net layers} {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
-  set widths {}
   set spacings {}
   foreach name $layers {
     set layer [$tech findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
   }
-  create_ndr -name clock_trunk -width $widths -spacing $spacings
+  create_ndr -name clock_trunk -spacing $spacings
   set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
   set trunks [trunk_nets $root_net]
   foreach net $trunks { $net setNonDefaultRule $rule }

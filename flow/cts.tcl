@@ -101,9 +101,9 @@ foreach register $ungated {
   }
 }
 
-# Trunk nets on the double-width rule
+# Trunk nets on the double-spacing rule
 set trunks [apply_trunk_rule [[$block findBTerm clk] getNet] {M5 M6}]
-puts "cts: $trunks trunk nets on the double-width rule"
+puts "cts: $trunks trunk nets on the double-spacing rule"
 
 detailed_placement
 global_connect

@@ -167,9 +167,9 @@ foreach pin $slice_pins {
   }
 }
 
-# Trunk nets on the double-width rule
+# Trunk nets on the double-spacing rule
 set trunks [apply_trunk_rule $root_net {M5 M6 M7}]
-puts "cts: $trunks trunk nets on the double-width rule"
+puts "cts: $trunks trunk nets on the double-spacing rule"
 
 detailed_placement
 global_connect
