@@ -462,11 +462,11 @@ trunk in thirds, so each 47 um segment stays well inside the slew limit of
      - plan
    * - slice
      - its clock pin
-     - 238 to 265 ps, mean 250 ps
+     - 234 to 281 ps, mean 266 ps
      - 220 to 290 ps
    * - top
      - the clock port
-     - see the run records, Top clock tree
+     - mean 433 ps (slices 437 ps) in a placement trial (run records, Clock plan)
      - the slices' registers, within 15 ps
 
 Before this plan a slice's registers clocked at 420 to 475 ps and the top's

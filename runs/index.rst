@@ -177,6 +177,24 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (router)
      -
+   * - `Clock plan`_, top placement trial (scaled slice views), repaired
+     - top
+     - global route
+     - -21.6
+     - -53.0
+     - -29.8
+     - 0
+     -
+     -
+   * - `Clock plan`_, slice run 6, stopped
+     - slice
+     - detailed route (49 passes)
+     - -5.9 (global route)
+     - -21.3
+     - +4.9
+     - 0
+     - 24 (router, Rect Only)
+     -
 
 The records:
 
@@ -189,6 +207,7 @@ The records:
 - `Bench and mutants`_
 - `RTL freeze`_
 - `Idle power`_
+- `Clock plan`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -199,3 +218,4 @@ The records:
 .. _Top back end: top_route.rst
 .. _RTL freeze: rtl_freeze.rst
 .. _Idle power: idle_power.rst
+.. _Clock plan: clock_plan.rst

@@ -1,0 +1,186 @@
+Clock plan and closure changes
+==============================
+
+The first full pass left both levels open on timing, and most of the misses
+came from the clock plan: a slice's registers clocked 420 to 475 ps after its
+pin at SS, the top's about 633 ps after its port behind 2,044 trim buffers,
+and the boundary paths carried about 650 ps of uncommon clock on each side.
+This record covers the changes made against those causes and the placement
+trials that judged them. The full runs with the changes are recorded in
+Slice run 6 and Top pass 4 below.
+
+Causes and changes
+------------------
+
+**Tree cells.** The slice's root gate was the RTL's RVT ICGx2, the inferred
+gates ICGx1 (LVT), and the tree used LVT BUFx4 to BUFx12. The clock stages
+now resize every gate to SLVT (ICGx4 at a slice root, ICGx2 elsewhere) and
+build the tree from SLVT BUFx4 to BUFx16f, and each clock port drives one
+BUFx16f beside the port. The slice's port stands 80 um from the root gate,
+and the port's BUFx4 driver gave the root 126 ps of slew at SS over that
+wire. Nets that drive only tree cells take a double-width rule on the upper
+clock layers.
+
+**Trim.** The leaf trim lifted every leaf to the latest leaf less 5 ps, so
+the slowest leaf set every register's arrival. It now lifts only the leaves
+more than 15 ps before the registers' mean, with SLVT buffers like the
+tree's.
+
+**Top clock entry.** Left on the tree, the slices were balanced by the
+insertion delay of their timing view, but the tree builder reached their pins
+at 251 ps at SS and then delayed the top's registers to a mean of 532 ps.
+Tapped straight from the port, their pins clocked at 155 ps and their
+registers 120 ps after the top's, and the trim then added 588 buffers. The
+top now runs a trunk from the port's buffer, with two repeaters, to the die
+centre, where a BUFx24 starts the top's tree and a BUFx16f drives the four
+slice pins. The centre buffer is a cell outside the tree builder's list,
+which skips a net whose driver is one of its own buffers (CTS-0105): with a
+BUFx16f there, the whole top hung on one buffer at 930 ps. Undivided, the
+trunk gave the centre buffer 200 ps of slew.
+
+**SRAM clocks.** Hung on the nearest register leaf, the slice's SRAMs clocked
+30 to 70 ps after the registers' mean and the top's symbol queue 51 ps
+after it, where its inputs from the ports then missed hold by 67 ps. Each
+SRAM now hangs on the tree net within 80 um whose arrival, with the SRAM's
+own buffer (58.5 ps at SS), puts it 20 ps before the mean.
+
+**Tied clock gates.** Synthesis now removes a clock gate whose enable ABC
+left constant. The channel loader's three such gates (54 registers) are gone
+from the top's netlist. Every OpenROAD stage that reads the constraints and
+the flat-timing script now fail on a register clock pin that no clock edge
+reaches. Both were seen failing on the previous layouts:
+
+::
+
+   top place.odb (previous pass):  Error: 54 register clock pins have no clock edge
+   top final netlists, func:       FLAT FAIL: 54 register clock pins have no clock edge
+   top final netlists, shift:      FLAT FAIL: 16496 register clock pins have no clock edge
+
+The shift sessions showed that OpenSTA passes no edge through a gate whose
+SE (scan_en) or ENA (the slices' root gates through test_mode) is held at
+1, so the flat-timing script never timed the gated registers in shift mode.
+Its shift sessions now time with both ports free, which covers every shift
+path at the shift period.
+
+**Delay cells.** Hold repair with the kit's HB cells allowed was tried on the
+top's placement trial. An HB4xp67 gives about 34 ps of hold at FF and
+147 ps at SS, and one such cell left ``sym_tvalid`` 129 ps short of setup.
+The delay cells stay barred, as the platform bars them.
+
+**ECO.** The ECO removed every signal wire and routed again, which moved the
+clock nets' wires and their arrivals. It now holds the clock nets and the
+tree's cells, lets no register change its cell, keeps every wire but those of
+the nets whose pins or cells changed, and fails if a clock net's wire differs
+after the reroute. On the previous pass's routed slice it added 148 cells,
+routed 795 nets again with no marker in 19 minutes at 4 threads (the full
+reroute took 38 minutes at 8), and the check read all 926 clock nets
+unchanged. With one clock wire removed the check fails
+(``make eco-clock-wires-fault``)::
+
+   Error: 1 of 926 clock nets have other wires after the ECO: clock_push_28641
+
+Placement trials
+----------------
+
+Slice trial on the previous pass's placed slice, the new clock stage alone,
+placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - registers at SS (ps)
+     - mean (ps)
+     - skew SS / FF (ps)
+   * - previous pass (LVT, trim to the latest leaf)
+     - 372 to 461 before trim, 420 to 475 extracted
+     - 440.7
+     - 88.9 / 57.4
+   * - SLVT gates and tree, window trim
+     - 251.8 to 293.7
+     - 275.5
+     - 41.9 / 34.2
+   * - and the port buffer
+     - 217.9 to 260.8
+     - 249.7
+     - 42.8 / 33.0
+
+Top trial (commit 3b495d5 scripts, the slices' timing views of the previous
+pass with their clock-tree arcs and insertion scaled to the new slice tree,
+placement estimates, thread count 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top tree
+     - top registers at SS (ps)
+     - slices' registers SS / FF (ps)
+     - trim buffers
+   * - previous pass
+     - about 633 (mean)
+     - 592 / 358
+     - 2,044
+   * - slices on the tree, insertion from their views
+     - 490 to 593, mean 537
+     - 526 / 339
+     - 0
+   * - slices at the port, new tree
+     - 270 to 344 before trim, trim to 416
+     - 431 / 284
+     - 588 in the first pass, stopped
+   * - trunk to the centre (final)
+     - 411 to 439 before the last floor raise, mean 433 after it
+     - 437 / 298
+     - 208
+
+After the tree, setup and hold repair in that trial read setup WNS 0 and hold
++5.9 ps on placement estimates (2,723 hold buffers inserted, the resizer's
+count), against -131 ps and 3,790 hold buffers in the trial before the trunk
+and the new SRAM hang.
+
+Slice run 6, stopped in detailed routing
+----------------------------------------
+
+Run 6 took the slice from synthesis with the step unit's second stage
+(commit 73e052f, thread count 8) through global route, with the new clock
+plan, the port budgets with their negative minimums and the SRAM hang at
+20 ps before the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - note
+   * - clock tree
+     - -36.0
+     - -1,824
+     - -61.8
+     - registers 233.8 to 281.4 ps at SS (mean 266.3, skew 47.6), 158.0 to
+       193.2 ps at FF; SRAMs 231.4 to 273.1 ps at SS; no trim buffer
+   * - repair after the tree
+     - 0.0
+     - 0.0
+     - +8.2
+     - 3,000 hold buffers (the resizer's count)
+   * - global route
+     - -5.9
+     - -21.3
+     - +4.9
+     - no overflow, 23.0% of the routing resources used
+
+The decrement path of the step unit, which missed by 39.2 ps in run 5 and by
+56.7 ps on the same estimate in a run with the old RTL, is gone from the
+worst paths. Detailed routing did not converge: after 49 passes 21 markers
+on M5 and 3 on M6 stayed, all of them Rect Only::
+
+   [INFO DRT-0199]   Number of violations = 24.
+   Viol/Layer          M5     M6
+   Rect Only           21      3
+
+M4 to M7 take rectangles only, and the trunk nets' double-width rule made
+wires that meet their vias in other shapes. The run was stopped, the rule
+now doubles the spacing alone (commit 4d072dc), and run 7 starts again from
+the clock tree.
