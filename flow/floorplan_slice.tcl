@@ -30,16 +30,19 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set flop_growth [expr {([[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] - [[$db findMaster DFFHQNx1_ASAP7_75t_L] getWidth]) * $row_height / $dbu}]
 set scan_area [expr {$flops * $flop_growth}]
-set utilization 0.54
-set aspect 1.3
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+# Outline
+# The outline was set at RTL freeze from the netlist of that time at 54%
+# utilization and an aspect of 1:1.3 (103.248 x 134.46 um of core), and it
+# stays fixed since. Derived again from the netlist with the step unit's
+# second stage, it grew to 104.76 x 136.08 um, off the frozen outline.
+set core_width 103.248
+set core_height 134.46
 set margin 0.54
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
-  $cell_area $scan_area $flops $macro_area]
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2, utilization %.1f%%" \
+  $cell_area $scan_area $flops $macro_area [expr {100.0 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
