@@ -184,3 +184,65 @@ M4 to M7 take rectangles only, and the trunk nets' double-width rule made
 wires that meet their vias in other shapes. The run was stopped, the rule
 now doubles the spacing alone (commit 4d072dc), and run 7 starts again from
 the clock tree.
+
+Slice run 7
+-----------
+
+Run 7 repeated run 6 from the clock tree with the trunk rule at double
+spacing (commit 4d072dc, thread count 8). Detailed routing reached no marker
+after 23 passes. The ECO (commit 342a451) found no setup miss on the
+extracted wires and 84 hold misses, added 79 cells and routed 158 nets
+again, but its check of the clock wires failed twice::
+
+   Error: 192 of 486 clock nets have other wires after the ECO
+
+The 192 nets are exactly the trunk nets on the double-spacing rule. Their
+wires were unchanged in the ECO's edited database, so the detailed router
+routed them again, and taking their rule off during the reroute did not
+keep them. The slice was therefore finished from its routed database, with a
+copy of it in place of the ECO's result and make's own finishing, stream and
+view stages after it. Its full sign-off run (``--record``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5
+     - run 7
+   * - setup slack at SS (ps)
+     - -39.2
+     - +7.6
+   * - hold slack at FF / SS (ps)
+     - +9.8 / -
+     - +2.0 / +25.1
+   * - clock arrival at SS (ps, mean)
+     - 475 (flow extraction)
+     - 279.9
+   * - clock skew at SS (ps)
+     - 76 (flow extraction)
+     - 62.2 (the ungated port registers 43 ps early by design)
+   * - port skew (ps, limit 44.4)
+     - passes
+     - 43.0
+   * - clock slew at TT (ps, limit 60)
+     - passes
+     - 25.8
+   * - power (mW) / IR drop
+     - 38.5 / passes
+     - 38.3 / 0.27%
+   * - cell area (um2) / utilization
+     - -
+     - 5,335 / 58.7%
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0 (36 of 154 windows)
+
+Sign-off passed 26 checks, among them slack on every item, clocks,
+electrical, routing, DRC, LVS, equivalence, the netlist simulations
+(24 of 24), coverage (100% and 100%) and mutants. It failed on two: the
+pending row of the old setup miss, under which nothing failed any more, and
+the outline goal (14,256 against at most 14,141 um2). The floorplan had
+derived the outline again from the grown netlist (104.76 x 136.08 um); it
+now keeps the frozen outline (commit 90b38a6), and run 8 rebuilds the slice
+on it. Neither the ECO's failure on the trunk nets nor run 8 was settled in
+this round.

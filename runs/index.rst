@@ -195,6 +195,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 24 (router, Rect Only)
      -
+   * - `Clock plan`_, slice run 7, finished without ECO, sign-off
+     - slice
+     - final
+     - +7.6
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 5,335
 
 The records:
 

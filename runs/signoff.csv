@@ -2,24 +2,24 @@ name,figure,value
 pcd_slice,bench_commit_after_reset_apb_cycles,56
 pcd_slice,bench_commit_apb_cycles,9
 pcd_slice,bench_cycles_per_vector,512
-pcd_slice,bench_first_sign_cycles,1030
+pcd_slice,bench_first_sign_cycles,1031
 pcd_slice,bench_idle_end_ns,22606.7
 pcd_slice,bench_idle_start_ns,2606.28
 pcd_slice,bench_lanes,4
-pcd_slice,bench_workload_end_ns,23339.7
-pcd_slice,bench_workload_start_ns,5153.51
-pcd_slice,cell_area_um2,5587.73
-pcd_slice,core_area_um2,13882.7
-pcd_slice,die_area_um2,14140.6
-pcd_slice,excepted_endpoints,0
-pcd_slice,exceptions,4
-pcd_slice,hold_slack_ns,0.009755
+pcd_slice,bench_workload_end_ns,23340.6
+pcd_slice,bench_workload_start_ns,5154.4
+pcd_slice,cell_area_um2,5335.29
+pcd_slice,core_area_um2,13996.8
+pcd_slice,die_area_um2,14255.7
+pcd_slice,excepted_endpoints,16
+pcd_slice,exceptions,6
+pcd_slice,hold_slack_ns,0.002046
 pcd_slice,period_ns,0.888
-pcd_slice,power_mw,38.5164
-pcd_slice,setup_slack_ns,-0.039221
-pcd_slice,synth_cells,38821
-pcd_slice,timed_endpoints,11873
-pcd_slice,wire_length_um,198971
+pcd_slice,power_mw,38.3056
+pcd_slice,setup_slack_ns,0.007555
+pcd_slice,synth_cells,39580
+pcd_slice,timed_endpoints,12117
+pcd_slice,wire_length_um,195597
 pcd_top,bench_commit_after_reset_apb_cycles,56
 pcd_top,bench_commit_apb_cycles,9
 pcd_top,bench_cycles_per_vector,512

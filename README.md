@@ -8,42 +8,53 @@ sign bit on I and Q for each antenna. Four hardened antenna slices
 that holds the hub, the scheduler, the symbol and sign queues and the APB
 registers (`pcd_top`).
 
-<img src="runs/pcd_slice_final.png" width="320" alt="pcd_slice routed, metal layers"> <img src="runs/pcd_top_final.png" width="320" alt="pcd_top routed with its four slices, metal layers">
+<img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-Both levels are routed to GDS and have had full sign-off runs. The slice's
-fifth run passes sign-off on routing, DRC, LVS, clocks, hold, equivalence,
-the netlist simulations, mutants, coverage, power and IR drop, and misses
-setup by 39.2 ps on the step unit's one-cycle multiply. The top, finished
-from its routed database without an ECO (`make TOP_ECO=0`, the default),
-passes routing, LVS, equivalence, the netlist simulations, coverage, power
-(170.1 mW) and IR drop (1.38%), and misses DRC on one supply-via rule
-inside the slices,
-setup by 135.5 ps, hold by 139.9 ps at SS and 96.8 ps at FF, port skew,
-clock slew and data slew (runs: Top back end).
-The RTL is frozen (runs: RTL freeze). The design is **not signed off**:
-`signoff/pending` lists every open check with its figure and cause.
+The picture shows the top after global route in the placement trial of the
+new clock plan and floorplan (queue SRAMs at the spine's ends, the hub
+between the slices' hub ends), with the slices of run 7 drawn inside their
+outlines; `make picture` draws both levels from their final layouts.
+
+This round brought the slice's step unit a second pipeline stage, a new
+clock plan at both levels (specification, Clock tree), a top floorplan that
+follows the data flow, port budgets that carry the levels' clock offset and
+derate, and an ECO that keeps the routed wires. The slice's seventh run went
+from synthesis to GDS with these changes. It was finished from its routed
+database, because the ECO's check that the clock wires stay as routed failed
+on the trunk nets (runs: Clock plan). Its sign-off run passes 26 checks,
+among them setup and hold at every corner and mode, clocks, electrical,
+routing, DRC and LVS, and fails two: a pending row for the old setup miss
+that no longer fails, and the outline goal, because the floorplan had
+derived the outline again from the grown netlist. The floorplan now keeps
+the frozen outline, and the next run rebuilds the slice on it. The top has
+not been rebuilt yet: a placement trial with the new plan reached global
+route without overflow, and its last full run (the previous pass) stands
+open on DRC, slack, clocks and electrical (runs: Top back end). The RTL is
+frozen again at the step unit's change (runs: RTL freeze). The design is
+**not signed off**: `signoff/pending` lists every open check with its figure
+and cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup -39.2 ps (16 endpoints, step unit), hold +9.8 ps at FF; top: setup -135.5 ps (391 endpoints), hold -139.9 ps at SS, -96.8 ps at FF (1,594 endpoints) | runs: Slice routing, run 5; Top back end, third pass finished |
-| top clock | slices' registers with the top's registers | 613 against 633 ps at SS, 372 against 368 ps at FF (after the tree, estimates); sign-off on the final top: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60); 6,796 hold cells after the tree | runs: Top back end, third pass finished |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +7.6 ps, hold +2.0 ps at FF (run 7, finished without its ECO); top (previous pass): setup -135.5 ps, hold -139.9 ps at SS, -96.8 ps at FF | runs: Clock plan, slice run 7; Top back end, third pass finished |
+| top clock | slices' registers with the top's registers | placement trial of the new plan: top mean 433 against the slices' 437 ps at SS, 296 against 298 ps at FF, 208 trim buffers (estimates); previous pass at sign-off: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60) | runs: Clock plan; Top back end, third pass finished |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
 | lanes | 4 to 8 | 4 | runs: Trial synthesis |
-| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four | `tests/roundtrip` |
-| slice cells (estimate) | 27,000 | 38,821 synthesized | runs: Trial synthesis |
+| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four, on the RTL and on the previous pass's final netlists | `tests/roundtrip`, `make roundtrip-netlist` |
+| slice cells (estimate) | 27,000 | 38,821 synthesized at the trial, 39,580 with the step unit's second stage | runs: Trial synthesis; RTL freeze |
 | top cells (estimate) | 11,000 | 20,114 synthesized | runs: Trial synthesis |
 | placed cells (estimate) | about 119,000 | about 175,000 synthesized, with four slices | runs: Trial synthesis |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
-| SLVT share | at most 35% of cells | slice 10.5% (run 5), top 3.5% (final) | `make cell-mix` |
-| slice clock | skew and port skew within sign-off's limits | sign-off clocks check passes (run 5); flow extraction: mean 475 ps, skew 76 ps at SS | runs: Slice routing, run 5 |
+| SLVT share | at most 35% of cells | slice 10.5% (run 5), top 3.5% (previous pass) | `make cell-mix` |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 7): mean arrival 279.9 ps at SS (run 5: 475 ps), skew 62.2 ps, port skew 43.0 ps (limit 44.4), clock slew 25.8 ps at TT | runs: Clock plan, slice run 7 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
 | scan shift | every chain shifts through | slice: 8 chains (final netlist of run 5); top: 48 chains (final netlist) | `make scan-shift` |
 | idle power | at most 15% of full load | 5.91% (4.1 of 69.4 mW, final top, TT extraction, netlist activity) | `make idle-ratio`; runs: Idle power |
-| static IR drop | 1% slice, 2% top | slice passes (run 5) at 38.5 mW; top 1.38% at 170.1 mW (final) | sign-off ir; runs: Slice routing, run 5; Top back end, third pass finished |
-| coverage | at least 90% of lines and branches | 100% and 100% (slice); 99.5% and 99.1% (top) | sign-off coverage |
+| static IR drop | 1% slice, 2% top | slice 0.27% at 38.3 mW (run 7); top 1.38% at 170.1 mW (previous pass) | sign-off ir; runs: Clock plan, slice run 7; Top back end, third pass finished |
+| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 7); 99.5% and 99.1% (top, previous pass) | sign-off coverage |
 
 ## Running
 
@@ -62,20 +73,24 @@ The checks run side by side within 15 cores, each with its log in
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views, runs the sign-off command at both levels and then the
 project's own checks, and fails at the end if any part failed. It takes a
-few hours and runs outside CI. The top is finished from its routed
-database (`TOP_ECO=0`, the default); `TOP_ECO=1` runs the ECO stage on
-extracted wires, whose full reroute read worse timing at sign-off in its
-trial (runs: Top back end). `make signoff` has not yet been run end to
-end from a clean checkout: the recorded layouts were built stage by stage,
-the top's last stages by hand with make's commands (runs: Top back end). `make handoff` writes the hand-off views
+few hours and runs outside CI. Both levels end with the ECO stage on
+extracted wires, which keeps every routed wire but those of the nets it
+changes and fails if a clock wire changed; `TOP_ECO=0` finishes the top from
+its routed database for comparison. `make signoff` has not yet been run end
+to end from a clean checkout: the recorded layouts were built stage by
+stage, the slice of run 7 finished from its routed database after its ECO's
+clock-wire check failed (runs: Clock plan). `make handoff` writes the hand-off views
 alone into `build/handoff/LEVEL/`: GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, extracted SPEF and the constraints of each mode.
 
 Other targets: `make synth`, `make slice-place`, `make slice-abstract`,
 `make top-place`, `make slice-final`, `make top-final`, `make early`,
-`make check-floorplan`, `make size`, and the own checks on final netlists
-`make scan-shift`, `make flat-timing`, `make idle-ratio`, `make cell-mix`
-and `make clock-figures`. `THREADS` sets OpenROAD's thread count (8 by
+`make check-floorplan`, `make size`, `make picture`, and the own checks on
+final layouts and netlists `make scan-shift`, `make flat-timing`,
+`make idle-ratio`, `make cell-mix`, `make clock-slew`,
+`make roundtrip-netlist` and `make clock-figures`, each with a fault case
+that must fail (`make clock-slew-fault`, `make roundtrip-netlist-fault`,
+`make eco-clock-wires-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
 default); runs repeat exactly only at a fixed count.
 `tests/run_bench.sh` runs the testbench alone. Stages are redone when the
 content of their inputs changes.
