@@ -246,3 +246,9 @@ derived the outline again from the grown netlist (104.76 x 136.08 um); it
 now keeps the frozen outline (commit 90b38a6), and run 8 rebuilds the slice
 on it. Neither the ECO's failure on the trunk nets nor run 8 was settled in
 this round.
+
+Run 8 rebuilt the slice on the frozen outline (commit 90b38a6, thread count
+8) and reached global route with setup -6.3 ps and hold +4.0 ps on
+global-route estimates, the registers at 217.7 to 259.7 ps at SS (mean
+246.2, skew 42.0). It was stopped in detailed routing at the end of the
+round.

@@ -204,6 +204,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0
      - 5,335
+   * - `Clock plan`_, slice run 8 (frozen outline), stopped
+     - slice
+     - global route
+     - -6.3
+     - -15.1
+     - +4.0
+     - 0
+     -
+     -
 
 The records:
 
