@@ -28,28 +28,35 @@ proc clock_nets {} {
   return [dict values $nets]
 }
 
-# A digest of a net's routed wire: every segment, via and point in order
+# A digest of a net's routed wire: the set of its shapes, each as layer or
+# via and rectangle, sorted. The detailed router writes the wires of nets
+# with a non-default rule back in another order of paths and junctions even
+# where no shape moves (slice run 7's ECO: 192 trunk nets with other encoded
+# paths and the same 486 shape sets), so the digest is taken over the shapes,
+# not over the encoding.
 proc wire_digest {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return none }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set text {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    lappend text $op
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
-      lappend text [[$decoder getLayer] getName]
-    } elseif {$op == $odb::dbWireDecoder_POINT} {
-      lappend text [$decoder getPoint]
-    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-      lappend text [$decoder getPoint_ext]
-    } elseif {$op == $odb::dbWireDecoder_VIA} {
-      lappend text [[$decoder getVia] getName]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
-      lappend text [[$decoder getTechVia] getName]
+  set it [odb::dbWirePathItr]
+  $it begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  set shapes {}
+  while {[$it getNextPath $path]} {
+    while {[$it getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set kind "via [$via getName]"
+      } else {
+        set kind "layer [[$shape getTechLayer] getName]"
+      }
+      lappend shapes [list $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
     }
   }
-  return [sha2::sha256 $text]
+  if {![llength $shapes]} { return none }
+  return [sha2::sha256 [lsort $shapes]]
 }
 
 proc write_clock_wires {file} {
