@@ -114,7 +114,7 @@ slice-place: $(SLICE)/place.odb
 define eco_stages
 	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
-	$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,$(1),eco_route,sh flow/eco_route.sh $(OPENROAD))
 endef
 
 # The ECO keeps every routed wire but those of the nets it changes, and the
@@ -155,7 +155,7 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
   $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
