@@ -7,6 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
 SIGNOFF ?= signoff
+# Extra arguments for both sign-off runs of make signoff, such as --record
+SIGNOFF_ARGS ?=
 PYTHON ?= python3
 KLAYOUT ?= klayout
 
@@ -113,7 +115,7 @@ slice-place: $(SLICE)/place.odb
 # ECO on extracted wires: extraction, edits and the reroute of the changed nets
 define eco_stages
 	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,$(1),eco,$(OPENROAD) flow/$(if $(filter pcd_top,$(1)),eco_top,eco).tcl)
 	$(call run_stage,$(1),eco_route,sh flow/eco_route.sh $(OPENROAD))
 endef
 
@@ -140,12 +142,14 @@ $(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb flow/$(4).tcl flow/clock_gate_spl
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/$(4).tcl)
 
-$(BUILD)/$(1)/repair_timing.sha: $(BUILD)/$(1)/cts.odb flow/repair_timing.tcl $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/repair_timing.sha: $(BUILD)/$(1)/cts.odb flow/repair_timing.tcl $(OR_SETUP) $(2) $(3) \
+  $(if $(filter pcd_top,$(1)),flow/repair_timing_top.tcl flow/top_legalize.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/repair_timing.odb: $(BUILD)/$(1)/repair_timing.sha
-	$$(call run_stage,$(1),repair_timing,$(OPENROAD) flow/repair_timing.tcl)
+	$$(call run_stage,$(1),repair_timing,$(OPENROAD) flow/$(if $(filter pcd_top,$(1)),repair_timing_top,repair_timing).tcl)
 
-$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/repair_timing.odb flow/$(5).tcl $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/repair_timing.odb flow/$(5).tcl $(OR_SETUP) $(2) $(3) \
+  $(if $(filter pcd_top,$(1)),flow/top_legalize.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha
 	$$(call run_stage,$(1),global_route,$(OPENROAD) flow/$(5).tcl)
@@ -156,7 +160,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
-  $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt) FORCE
+  $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt flow/eco_top.tcl flow/top_legalize.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
 	$(if $(filter pcd_top,$(1)),$(if $(filter 0,$(TOP_ECO)),$$(top_without_eco),$$(call eco_stages,$(1))),$$(call eco_stages,$(1)))
@@ -438,8 +442,8 @@ own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clo
   roundtrip-netlist
 signoff: handoff
 	@status=0; \
-	  $(SIGNOFF) run -j 8 signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \
-	  $(SIGNOFF) run -j 8 signoff/pcd_top.toml --out build/signoff/pcd_top || status=1; \
+	  $(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \
+	  $(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_top.toml --out build/signoff/pcd_top || status=1; \
 	  $(MAKE) -k own-checks || status=1; \
 	  exit $$status
 

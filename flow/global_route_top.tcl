@@ -1,5 +1,6 @@
 # Top global route: repair on routed wire estimates, antenna check
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/top_legalize.tcl
 load_checkpoint repair_timing
 set ::clock_tree_built 1
 set block [ord::get_db_block]
