@@ -247,8 +247,74 @@ now keeps the frozen outline (commit 90b38a6), and run 8 rebuilds the slice
 on it. Neither the ECO's failure on the trunk nets nor run 8 was settled in
 this round.
 
-Run 8 rebuilt the slice on the frozen outline (commit 90b38a6, thread count
-8) and reached global route with setup -6.3 ps and hold +4.0 ps on
-global-route estimates, the registers at 217.7 to 259.7 ps at SS (mean
-246.2, skew 42.0). It was stopped in detailed routing at the end of the
-round.
+Slice run 8
+-----------
+
+Run 8 rebuilt the slice on the frozen outline from the floorplan on (commit
+90b38a6, thread count 8), and was finished at commits 01b25f2 and 272fb4a
+with two changes to the ECO stage.
+
+**Clock-wire check.** The ECO's check compared each clock net's encoded
+wire, path by path. A rerun of run 7's ECO reroute in a scratch folder
+showed the 192 trunk nets failing it again, yet with exactly the same set of
+shapes as before the reroute (486 of 486 nets equal when each wire was read
+as a sorted list of layer, via and rectangle). The router writes a net with
+a non-default rule back in another order of paths and junctions. The check
+now takes its digest over the sorted shapes, and the trunk nets keep their
+rule during the reroute again, so that the changed nets keep the double
+spacing from them. The fault case still fails on a removed wire::
+
+   Error: 1 of 486 clock nets have other wires after the ECO: delaynet_15_core_clk
+
+**Pin access.** The reroute then stopped in its third pass::
+
+   [ERROR DRT-1231] Pin u_lane_array.psum_data\[4\]_reg/D does not have access point
+
+on a net that the ECO had not changed (``u_lane_array.accumulator[4]``,
+beside new hold buffers). The stage now starts the reroute again from the
+edited database with that pin's net unrouted (``flow/eco_route.sh``, at
+most five attempts, and never on a clock net). The second attempt routed to
+0 markers in 21 passes; the whole reroute took 31 minutes.
+
+The ECO added 81 hold and repair buffers and routed 160 nets again, and all
+476 clock nets kept their wires. Sign-off with ``--record`` (commit 272fb4a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 8
+   * - die (um2)
+     - 14,256
+     - 14,141 (frozen outline)
+   * - setup slack at SS (ps)
+     - +7.6
+     - +10.1
+   * - hold slack at FF / SS (ps)
+     - +2.0 / +25.1
+     - +10.1 / +32.2
+   * - registers' clock arrival at SS (ps, flow)
+     - 234 to 281, mean 279.9 (sign-off)
+     - 223.4 to 255.6, mean 239.2, skew 32.2
+   * - port skew at SS (ps, limit 44.4)
+     - 43.0
+     - 16.4
+   * - clock slew at TT (ps, limit 60)
+     - 25.8
+     - 22.2
+   * - power (mW) / IR drop VDD, VSS
+     - 38.3 / 0.27%
+     - 38.1 / 0.20%, 0.32%
+   * - cell area (um2)
+     - 5,335
+     - 5,297
+   * - DRC, router markers
+     - 0, 0
+     - 0, 0 (36 of 154 windows)
+
+Every check passed but one: the pending row for the outline goal, which no
+longer fails, and which is now removed. The gate-level runs (24 of 24 from
+four start states each), coverage (100% of lines and branches) and mutants
+(30 of 30 and 20 of 20 with the extra bench, 25 of 30 by the top's bench
+alone) passed as before.

@@ -213,6 +213,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      -
      -
+   * - `Clock plan`_, slice run 8 with its ECO, sign-off
+     - slice
+     - final
+     - +10.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 5,297
 
 The records:
 
