@@ -32,9 +32,11 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
   $(SLICE)/pcd_slice_insertion_slow.txt $(SLICE)/pcd_slice_insertion_fast.txt
 
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
-  cell-mix clock-figures ci-place ci-place-fault early \
+  cell-mix clock-figures ci-place ci-place-fault early early-slice early-top \
+  ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
   check-floorplan check-floorplan-fault eco-clock-wires-fault size clean-flow FORCE \
-  ci model-check sim-check signoff-function scan-shift flat-timing idle-ratio
+  ci model-check sim-check signoff-function signoff-function-slice signoff-function-top \
+  scan-shift flat-timing idle-ratio
 
 all: top-place
 
@@ -108,20 +110,20 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 
 slice-place: $(SLICE)/place.odb
 
-# ECO on extracted wires: extraction, edits and a full reroute
+# ECO on extracted wires: extraction, edits and the reroute of the changed nets
 define eco_stages
 	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/eco.tcl)
-	$(call run_stage,$(1),eco_route,$(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,$(1),eco_route,sh flow/eco_route.sh $(OPENROAD))
 endef
 
-# With TOP_ECO=0 (the default) the top is finished from its routed database
-# as it is, and sign-off judges the misses that an ECO would repair. The
-# top's ECO reroutes every signal net, the clock tree's too, which moves the
-# arrivals it repaired against: in the fourth-pass trial (TOP_ECO=1) it routed
-# clean but read setup -184.1 ps at sign-off, against -135.5 ps without it
+# The ECO keeps every routed wire but those of the nets it changes, and the
+# clock nets' wires are shown unchanged after it, so it is the default at
+# both levels. TOP_ECO=0 finishes the top from its routed database as it is,
+# for comparison: the fourth-pass trial of the earlier ECO, which rerouted
+# every net, read setup -184.1 ps at sign-off against -135.5 ps without it
 # (runs, Top back end). The setting is part of the ECO stage's stamp.
-TOP_ECO ?= 0
+TOP_ECO ?= 1
 define top_without_eco
 	@echo "[pcd_top] eco left out (TOP_ECO=0): final from the routed database"
 	cp $(TOP)/route.odb $(TOP)/eco.odb
@@ -153,7 +155,7 @@ $(BUILD)/$(1)/route.sha: $(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $(
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl $(OR_SETUP) $(2) $(3) \
+$(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
   $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
@@ -222,6 +224,7 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
 	  mkdir -p $(HANDOFF)/$$level; \
 	  for kind in gds v spef; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF)/$$level/$$level.$$kind; done; \
 	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,fast,typical}.lib \
+	    $(BUILD)/$$level/$${level}_insertion_{slow,fast,typical}.txt \
 	    $(BUILD)/$$level/$${level}_{func,shift}.sdc $(HANDOFF)/$$level/; \
 	done
 	@ls -l $(HANDOFF)/*
@@ -239,10 +242,41 @@ ci-place-fault: $(SLICE)/global_place.odb tests/cases/slice_unmatched.sdc
 	  echo "ci_check passed constraints that match nothing"; exit 1; fi
 	@grep "CI FAIL constraint" $(BUILD)/cases/ci_unmatched.log
 
+# The gate must fail on outputs left without their output delays.
+ci-place-unconstrained-fault: $(SLICE)/global_place.odb tests/cases/slice_unconstrained.sdc
+	@mkdir -p $(BUILD)/cases
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_SDC=tests/cases/slice_unconstrained.sdc \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_unconstrained.log 2>&1; then \
+	  echo "ci_check passed outputs without output delays"; exit 1; fi
+	@grep "CI FAIL check_setup: .* unconstrained endpoints" $(BUILD)/cases/ci_unconstrained.log
+
+# The gate must fail on a slice with one SRAM over another.
+ci-place-macro-fault: $(SLICE)/global_place.odb tests/cases/slice_macro_overlap.tcl
+	@mkdir -p $(BUILD)/cases
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_IN=$(SLICE)/global_place.odb CASE_OUT=$(BUILD)/cases/slice_macro_overlap.odb \
+	  $(OPENROAD) tests/cases/slice_macro_overlap.tcl > $(BUILD)/cases/slice_macro_overlap.log 2>&1
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_DB=$(BUILD)/cases/slice_macro_overlap.odb \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_macro_overlap.log 2>&1; then \
+	  echo "ci_check passed an SRAM over another"; exit 1; fi
+	@grep "CI FAIL macro: .* overlaps" $(BUILD)/cases/ci_macro_overlap.log
+
+# The gate must fail on a slice with one cell's VDD pin left unconnected.
+ci-place-supply-fault: $(SLICE)/global_place.odb tests/cases/slice_supply_open.tcl
+	@mkdir -p $(BUILD)/cases
+	LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_IN=$(SLICE)/global_place.odb CASE_OUT=$(BUILD)/cases/slice_supply_open.odb \
+	  $(OPENROAD) tests/cases/slice_supply_open.tcl > $(BUILD)/cases/slice_supply_open.log 2>&1
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CI_DB=$(BUILD)/cases/slice_supply_open.odb \
+	    $(OPENROAD) flow/ci_check.tcl > $(BUILD)/cases/ci_supply_open.log 2>&1; then \
+	  echo "ci_check passed a cell with its VDD pin unconnected"; exit 1; fi
+	@grep "CI FAIL supply" $(BUILD)/cases/ci_supply_open.log
+
 # Early sign-off of both levels' constraints
-early: $(SLICE)/global_place.odb $(TOP)/synth.v
-	$(SIGNOFF) run -j 4 signoff/pcd_slice.toml --early $(SLICE)/global_place.odb --out build/signoff/pcd_slice.early
-	$(SIGNOFF) run -j 4 signoff/pcd_top.toml --early $(TOP)/synth.v --out build/signoff/pcd_top.early
+EARLY_CORES ?= 4
+early: early-slice early-top
+early-slice: $(SLICE)/global_place.odb
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/pcd_slice.toml --early $(SLICE)/global_place.odb --out build/signoff/pcd_slice.early
+early-top: $(TOP)/synth.v
+	$(SIGNOFF) run -j $(EARLY_CORES) signoff/pcd_top.toml --early $(TOP)/synth.v --out build/signoff/pcd_top.early
 
 # Floorplan and scan targets of the placed levels; CI may name the slice alone.
 LEVELS ?= pcd_slice pcd_top
@@ -292,10 +326,12 @@ size:
 # Reference model: hand-computed values, the float check and its self-test,
 # and the committed case files against the generator
 model-check:
+	@mkdir -p build
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_float.py
 	@if $(PYTHON) model/check_float.py --drop-rounding > build/model_drop_rounding.log 2>&1; then \
 	  echo "the float check passed a model without rounding"; exit 1; fi
+	@grep -q "^FAIL" build/model_drop_rounding.log
 	$(PYTHON) model/make_cases.py --check
 
 # Own simulations: four-state reset check, hub round trip, eight-lane build
@@ -307,9 +343,12 @@ sim-check:
 	tests/lanes4/run.sh 8
 
 # Sign-off of the RTL and the bench at both levels
-signoff-function:
-	$(SIGNOFF) run -j 8 signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
-	$(SIGNOFF) run -j 8 signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
+FUNCTION_CORES ?= 8
+signoff-function: signoff-function-slice signoff-function-top
+signoff-function-slice:
+	$(SIGNOFF) run -j $(FUNCTION_CORES) signoff/pcd_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_slice.function
+signoff-function-top:
+	$(SIGNOFF) run -j $(FUNCTION_CORES) signoff/pcd_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/pcd_top.function
 
 # Own checks on a level's netlists, each also on an input that must fail.
 # They default to the final netlists and sign-off's parasitics.
@@ -379,10 +418,24 @@ picture: $(SLICE)/final.def $(TOP)/final.def flow/unit_picture.py
 	LEVEL=pcd_slice OUT_DIR=$(SLICE) PICTURE_PNG=runs/pcd_slice_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
 	LEVEL=pcd_top OUT_DIR=$(TOP) PICTURE_PNG=runs/pcd_top_layout.png $(KLAYOUT) -zz -r flow/unit_picture.py
 
+# Hub round trip of the four slices on the final netlists
+.PHONY: roundtrip-netlist roundtrip-netlist-fault
+roundtrip-netlist:
+	tests/roundtrip/run.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET)
+
+# The check must fail on a top netlist whose slice 2 takes its residual one register later.
+roundtrip-netlist-fault:
+	@mkdir -p build
+	@if tests/roundtrip/run.sh --extra-register 2 $(CHECK_TOP_NET) $(CHECK_SLICE_NET) \
+	    > build/roundtrip_extra_register.log 2>&1; then \
+	  echo "the round-trip check passed a slice with an extra residual register"; exit 1; fi
+	@grep "ROUNDTRIP FAIL: the slices differ" build/roundtrip_extra_register.log
+
 # Everything from a clean checkout to GDS, the hand-off views, sign-off at
 # both levels and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
-own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew
+own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew \
+  roundtrip-netlist
 signoff: handoff
 	@status=0; \
 	  $(SIGNOFF) run -j 8 signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \
@@ -391,8 +444,58 @@ signoff: handoff
 	  exit $$status
 
 # Continuous integration
-ci: model-check sim-check signoff-function ci-place ci-place-fault early check-floorplan-fault
-	$(MAKE) check-floorplan LEVELS=pcd_slice
+# The checks run side by side in five lanes that fill the machine's 15 cores:
+# the slice's flow on 4 threads with its two floorplan checks at the end, the
+# top's function check on 5 cores, the model, simulations and the slice's
+# function check on 4, one core for the top's synthesis and both early runs,
+# and one for the placement gate with its fault cases. The order-only
+# prerequisites below keep each lane to one check at a time. Every check logs
+# to build/ci/CHECK.log and runs even when another fails, and the logs are
+# printed one after another at the end.
+CI_LOG := build/ci
+CI_CHECKS := model-check sim-check signoff-function-slice signoff-function-top early-top early-slice \
+  ci-place ci-place-fault ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
+  check-floorplan check-floorplan-fault
+
+ci:
+	@rm -rf $(CI_LOG); mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	  THREADS=4 $(MAKE) --no-print-directory -k -j -O $(addprefix ci-run-,$(CI_CHECKS)); \
+	  failed=0; \
+	  for check in $(CI_CHECKS); do \
+	    if [ -f $(CI_LOG)/$$check.passed ]; then result=passed; else result=failed; failed=$$((failed + 1)); fi; \
+	    echo; echo "== $$check $$result"; \
+	    cat $(CI_LOG)/$$check.log 2>/dev/null || echo "not run: a stage or check before it failed"; \
+	  done; \
+	  echo; echo "ci took $$(( $$(date +%s) - start )) s"; \
+	  echo "ci: $$(( $(words $(CI_CHECKS)) - failed )) passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
+# A check's inputs are built by this make, once, and the check itself by a
+# make of its own with the output in its log.
+ci-run-%:
+	@start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $* $(CI_ARGS) > $(CI_LOG)/$*.log 2>&1; then \
+	    touch $(CI_LOG)/$*.passed; result=passed; else result=failed; fi; \
+	  echo "[ci] $* $$result in $$(( $$(date +%s) - start )) s"
+
+ci-run-early-top: $(TOP)/synth.v
+ci-run-early-slice ci-run-ci-place ci-run-ci-place-fault: $(SLICE)/global_place.odb
+ci-run-ci-place-unconstrained-fault ci-run-ci-place-macro-fault ci-run-ci-place-supply-fault: $(SLICE)/global_place.odb
+ci-run-check-floorplan ci-run-check-floorplan-fault: $(SLICE)/place.odb
+
+ci-run-signoff-function-top: CI_ARGS := FUNCTION_CORES=5
+ci-run-signoff-function-slice: CI_ARGS := FUNCTION_CORES=4
+ci-run-early-top ci-run-early-slice: CI_ARGS := EARLY_CORES=1
+ci-run-check-floorplan: CI_ARGS := LEVELS=pcd_slice
+
+ci-run-sim-check: | ci-run-model-check
+ci-run-signoff-function-slice: | ci-run-sim-check
+ci-run-early-slice: | ci-run-early-top
+ci-run-ci-place-fault: | ci-run-ci-place
+ci-run-ci-place-unconstrained-fault: | ci-run-ci-place-fault
+ci-run-ci-place-macro-fault: | ci-run-ci-place-unconstrained-fault
+ci-run-ci-place-supply-fault: | ci-run-ci-place-macro-fault
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,13 +1,7 @@
 # Port drive and load
-# The views are written without a driver on the clocks, because
-# write_timing_model would add its delay to every arc.
-if {[info exists ::pcd_abstract]} {
-  set data_inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk apb_clk}} { lappend data_inputs $port }
-  }
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
-} else {
+# The timing views are written without drivers, because write_timing_model
+# would add a driver's delay to every arc of the view.
+if {![info exists ::pcd_abstract]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -26,7 +20,8 @@ set_input_delay {*}$core_outside -max 355 [get_ports {sym_tvalid sym_tdata* sym_
 set_output_delay {*}$core_outside -max 355 [get_ports sym_tready]
 set_input_delay {*}$core_outside -max 445 [get_ports {chl_tvalid chl_tdata* chl_tuser* sgn_tready}]
 set_output_delay {*}$core_outside -max 445 [get_ports {chl_tready sgn_tvalid sgn_tdata*}]
-# Scan bits 0 to 46 shift core chains and bit 47 the APB chain.
+# Scan bits 0 to 46 shift core chains and bit 47 the APB chain. Every scan
+# port takes 4.5 ns of the 10 ns shift period outside, as APB does.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 47} {incr bit} {
@@ -35,8 +30,8 @@ for {set bit 0} {$bit < 47} {incr bit} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_outside -max 355 $core_scan_in
-set_output_delay {*}$core_outside -max 355 $core_scan_out
+set_input_delay {*}$core_outside -max 4500 $core_scan_in
+set_output_delay {*}$core_outside -max 4500 $core_scan_out
 set core_inputs [get_ports {sym_tvalid sym_tdata* sym_tuser* chl_tvalid chl_tdata* chl_tuser* sgn_tready}]
 set_input_delay {*}$core_outside -min 0 [concat $core_inputs $core_scan_in]
 set_output_delay {*}$core_outside -min 0 [concat [get_ports {sym_tready chl_tready sgn_tvalid sgn_tdata*}] $core_scan_out]

@@ -177,6 +177,42 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (router)
      -
+   * - `Clock plan`_, top placement trial (scaled slice views), repaired
+     - top
+     - global route
+     - -21.6
+     - -53.0
+     - -29.8
+     - 0
+     -
+     -
+   * - `Clock plan`_, slice run 6, stopped
+     - slice
+     - detailed route (49 passes)
+     - -5.9 (global route)
+     - -21.3
+     - +4.9
+     - 0
+     - 24 (router, Rect Only)
+     -
+   * - `Clock plan`_, slice run 7, finished without ECO, sign-off
+     - slice
+     - final
+     - +7.6
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 5,335
+   * - `Clock plan`_, slice run 8 (frozen outline), stopped
+     - slice
+     - global route
+     - -6.3
+     - -15.1
+     - +4.0
+     - 0
+     -
+     -
 
 The records:
 
@@ -188,6 +224,8 @@ The records:
 - `Top back end`_
 - `Bench and mutants`_
 - `RTL freeze`_
+- `Idle power`_
+- `Clock plan`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -197,3 +235,5 @@ The records:
 .. _Slice routing: slice_route.rst
 .. _Top back end: top_route.rst
 .. _RTL freeze: rtl_freeze.rst
+.. _Idle power: idle_power.rst
+.. _Clock plan: clock_plan.rst
