@@ -158,11 +158,17 @@ Known weaknesses
 - The slice misses its release bar. At a release only the slice's main
   bench counts, which is the top's bench with the slice where it stands, and
   it catches 25 of the slice's 30 general mutants (26 needed) and 20 of 20
-  in control logic. None of the five survivors changes anything at the top's
+  in control logic. Four of the five survivors change nothing at the top's
   ports, because the top holds the residual and command fields between
-  commands, resets a slice one cycle after the hub and never issues a
-  command off its fixed schedule. The slice-level bench catches all 50 of
-  them, but it counts only as an extra bench.
+  commands, resets a slice one cycle after the hub, never issues a command
+  off its fixed schedule and keeps a slice's clock running while a context
+  is busy. The fifth (the slice's root gate clock inverted) makes every sign
+  beat leave one cycle earlier, which no check can see because the
+  interface does not give the number of cycles from a vector's start to its
+  sign beat. A search with random commits, interleaved channel loads and
+  core resets at 256 offsets left the top's outputs equal in every cycle for
+  the other four (run records, Bench and mutants). The slice-level bench
+  catches all 50 of them, but it counts only as an extra bench.
 - The bench accepts either parameter set for a vector that starts while a
   commit is in flight, so it cannot see which cycle the core takes the set.
   It does check that two vectors starting one phase apart can run on

@@ -189,3 +189,99 @@ The top's survivors are those of the first table above less mutant 15.
 Runs: ``--only mutants`` on both configurations, four threads in all; the
 slice took 4.3 and 6.5 minutes, the top 14 and 16. The bench's twelve runs
 take 7.0 s (limit 40 s). Gate-level simulation was not repeated.
+
+Search for a top-level test
+---------------------------
+
+We looked for legal traffic at the top that would show one more of the
+slice's five survivors at the top's ports. The release configuration (the
+slice's configuration without its extra bench, in a scratch copy) gave the
+same draw and the same survivors on the current design::
+
+    FAIL  mutants      1 of 2 items passed, 399 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+
+Two bench runs were written for the search, in a copy of the bench outside
+the project, and built with sign-off's mutant models, so that every run
+could take any of the survivors:
+
+- ``explore`` runs vectors on one bank with random gaps and ``sgn_tready``
+  random, loads the other bank with its antennas interleaved over the four
+  slices (so that consecutive beats always go to different slices and the
+  loader stalls on every beat), writes commits at random times, and adds a
+  core reset or an APB reset in mid-traffic in half of its rounds;
+- ``reset_sweep`` resets the core at its minimum length at 256 offsets
+  spread over the life of the vectors in flight, every fifth time together
+  with an APB reset, and then checks two vectors.
+
+Both runs check every sign vector as the bench does, and both pass on every
+survivor. We then printed the top's outputs (both readies, ``sgn_tvalid``,
+``sgn_tdata`` and ``apb_prdata``) at every core edge and compared the
+printout of each survivor with that of the unmutated design, for three
+seeds of ``explore`` with 20 rounds each and for ``reset_sweep``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice mutant
+     - change
+     - top outputs, against the unmutated design
+   * - 8
+     - residual register A loads whenever ``res_context`` is 0
+     - equal in every cycle
+   * - 9
+     - root gate clock inverted
+     - every sign beat one cycle earlier
+   * - 10
+     - the issue stage takes the context in every cycle
+     - equal in every cycle
+   * - 12
+     - ``sign_valid`` without its reset
+     - equal in every cycle
+   * - 23
+     - bit 1 of a context's beta toggles while held
+     - equal in every cycle
+
+For mutant 23 the parity of the read cannot change at the top. The beta is
+loaded by the vector's first forward command and read in its backward
+slots, both on the free-running slot sequence, and the scheduler keeps the
+slice's clock enable high while a context is busy. The number of slice
+edges between the load and each read is therefore the same for every
+vector, whatever the commit times, loader stalls or resets around it. The
+slice bench sees the toggle only because it closes the gate between passes,
+which the slice's interface allows and the top never does. Mutants 8, 10
+and 12 change only what the top never drives (a residual or a context
+between commands) or a cycle inside the hub's reset, as listed above.
+
+Mutant 9 does change the ports, which the table under Release bars did not
+say. With the slice's flops on the falling edge, the loop from the top
+through a slice and back is one cycle shorter, so each sign beat leaves one
+cycle earlier, and at a core reset a vector whose sign is formed in the last
+cycle before the reset still leaves (622 vectors checked against 619 in
+``reset_sweep``). Both outcomes are legal. The interface bounds the time from
+a vector's acceptance into an idle design to its sign beat (1,300 cycles),
+but it does not give the number of cycles from a vector's start to its sign
+beat, although a start can be seen at the ports (``sym_tready`` rises when a
+start frees a place in a full symbol queue). No check written from the
+interface can therefore tell the two designs apart. A check of the exact
+latency would take its figure from the RTL, and we did not add one.
+
+No test was added to the bench, because none of the candidates catches a
+survivor. The slice stays at 25 of 30 at a release, one short of its bar.
+Mutant 9 could be caught if the interface gave that number of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught
+     - time
+   * - slice, release configuration, ``--only mutants -j 2``
+     - 25 of 30, 20 of 20
+     - 6.7 min
+   * - top, ``--only mutants -j 2``
+     - 28 of 30, 16 of 20
+     - 14.1 min
+
+The top's survivors are unchanged (14 and 18, and 91, 92, 94 and 97 in
+control logic), and the bench's twelve runs pass in 8.4 s.
