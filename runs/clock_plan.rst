@@ -314,7 +314,11 @@ The ECO added 81 hold and repair buffers and routed 160 nets again, and all
      - 0, 0 (36 of 154 windows)
 
 Every check passed but one: the pending row for the outline goal, which no
-longer fails, and which is now removed. The gate-level runs (24 of 24 from
+longer fails. With the row removed, a second full run on the same layout
+(commit 0185dcc, ``--record``) ended::
+
+   SIGNOFF PASS pcd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+ The gate-level runs (24 of 24 from
 four start states each), coverage (100% of lines and branches) and mutants
 (30 of 30 and 20 of 20 with the extra bench, 25 of 30 by the top's bench
 alone) passed as before.
