@@ -322,3 +322,52 @@ longer fails. With the row removed, a second full run on the same layout
 four start states each), coverage (100% of lines and branches) and mutants
 (30 of 30 and 20 of 20 with the extra bench, 25 of 30 by the top's bench
 alone) passed as before.
+
+Top pass 4
+----------
+
+The top was built on slice run 8's views (written one corner a session) in
+the run's build folder, at commit 272fb4a with thread count 8. Synthesis,
+floorplan, scan, grid and placement took 6 minutes, the clock stage 7.5.
+
+**Clock tree.** The top's registers clocked at 353.6 to 439.4 ps at SS
+(mean 405.4) and the slices' registers at 384 to 397 ps with one or two
+delay stages at their pins. The tree builder's latency balancing had put 78
+delay buffers above the clock gates, four to seven on every register's path,
+and the trim added one buffer, since the mean already stood above the
+slices'. Taking ``-balance_levels`` off, or a delay-buffer derate of 0 (the
+command's option is not read, so the derate was set directly), changed
+nothing; ``-no_insertion_delay`` built the tree without the delay buffers
+(245.7 to 431.3 ps, mean 319.9) but the branch push then stopped
+(ODB-1200 on a gate's clock pin), and it was not pursued.
+
+**Hold at the stream inputs.** The port budgets refer to the top's mean
+arrival, and the symbol queue's input registers sit behind a split gate 52
+ps after the mean at FF::
+
+   261.2   clock core_clk, input external delay (the register at the mean)
+   276.1   data arrival time, u_symbol_queue.skid_entry[0][5]_reg/D
+   313.6   u_symbol_queue.skid_entry[0][5]_reg/CLK
+   -49.2   slack (VIOLATED), min, FF, placement estimates
+
+Repair after the tree inserted 2,541 hold buffers for 2,441 endpoints
+(worst -61.0 ps at ``u_symbol_queue.accept_bank_reg/D``), most of them in
+chains on the stream inputs, and 1,686 of the top's buffers named for hold
+lay in the northmost 40 um of the spine. Legalizing left 143 cells unplaced
+there (DPL-0036). With a legalizing window of 100 by 50 um at the top
+(commit 7897ae5) every cell was placed, the largest move 41.5 um and the
+wire length estimate 9% up, but global routing then ran 50 extra iterations
+without removing the overflow and began to drop the clock nets' spacing rule
+one net at a time (GRT-0273). The run was stopped after 28 minutes of global
+routing.
+
+**Trial of a higher trim floor.** A copy of the clock stage whose trim
+floor stood at most 30 ps below the top's latest leaf (409.4 ps at SS) and
+which hung the SRAMs after the trim was run from the same placement in a
+scratch folder. It added only 15 buffers (registers 369.3 to 440.5 ps,
+mean 406.9, skew 71.2), because the leaf trim stops after its first pass
+when that pass adds nothing, and the first pass only trims leaves more than
+40 ps below the target. The same stop left slice run 8 without trim buffers
+(skew 32.2 ps, within its limits). The change was not kept. Mending the trim
+loop changes the slice's clock stage too, so it waits for a run that
+rebuilds both levels from the tree.
