@@ -318,6 +318,21 @@ longer fails. With the row removed, a second full run on the same layout
 (commit 0185dcc, ``--record``) ended::
 
    SIGNOFF PASS pcd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks on run 8's final layout: the scan shift passes
+through all 8 chains of the final netlist, the cell mix reads 7.0% SLVT
+(limit 35%) at 58.9% utilization, and the clock-slew check, which reads
+every pin of the tree and not only the registers, fails on four pins::
+
+   CLOCK SLEW pcd_slice func SS worst 123.2 ps at u_channel_store.u_bank0_hi.u_macro/clk (fakeram_256x64), limit 60.0 ps, 4 of 3779 pins on 476 nets over
+
+The other three are the channel store's SRAM clock pins u_bank0_lo (78.8
+ps) and u_bank1_lo (64.7 ps) and the root gate's CLK (73.2 ps). Each SRAM's
+hang buffer stands at the tree driver that it taps, up to 80 um from the
+SRAM's pin, and the root gate takes the 80 um wire from the port's buffer.
+Sign-off's clock slew reads only the registers' clock pins and passes. A
+buffer placed at the SRAM's pin, and a repeater on the port wire, are the
+fixes; both change the slice's clock stage and wait for its next run.
  The gate-level runs (24 of 24 from
 four start states each), coverage (100% of lines and branches) and mutants
 (30 of 30 and 20 of 20 with the extra bench, 25 of 30 by the top's bench
