@@ -15,31 +15,27 @@ new clock plan and floorplan (queue SRAMs at the spine's ends, the hub
 between the slices' hub ends), with the slices of run 7 drawn inside their
 outlines; `make picture` draws both levels from their final layouts.
 
-This round brought the slice's step unit a second pipeline stage, a new
-clock plan at both levels (specification, Clock tree), a top floorplan that
-follows the data flow, port budgets that carry the levels' clock offset and
-derate, and an ECO that keeps the routed wires. The slice's seventh run went
-from synthesis to GDS with these changes. It was finished from its routed
-database, because the ECO's check that the clock wires stay as routed failed
-on the trunk nets (runs: Clock plan). Its sign-off run passes 26 checks,
-among them setup and hold at every corner and mode, clocks, electrical,
-routing, DRC and LVS, and fails two: a pending row for the old setup miss
-that no longer fails, and the outline goal, because the floorplan had
-derived the outline again from the grown netlist. The floorplan now keeps
-the frozen outline, and the next run rebuilds the slice on it. The top has
-not been rebuilt yet: a placement trial with the new plan reached global
-route without overflow, and its last full run (the previous pass) stands
-open on DRC, slack, clocks and electrical (runs: Top back end). The RTL is
-frozen again at the step unit's change (runs: RTL freeze). The design is
-**not signed off**: `signoff/pending` lists every open check with its figure
-and cause.
+The slice passes sign-off. Its eighth run, on the frozen outline with the
+step unit's second stage, the new clock plan and an ECO that keeps every
+routed wire but those of the nets it changes, gives SIGNOFF PASS with all
+28 applicable checks passing (runs: Clock plan, Slice run 8). Of the
+project's own checks on that layout, scan shift and cell mix pass and the
+clock-slew check fails on three SRAM clock pins and the root gate's clock
+pin. The top is open. Its fourth pass, on slice run 8's views, stopped in
+global routing: the top's clock tree spreads its registers over 86 ps at
+SS, and the hold buffers that the late stream-input registers need crowd
+the spine's north end (runs: Clock plan, Top pass 4). Its last final layout
+(the previous pass, on slice run 5) stands open on DRC, slack, clocks and
+electrical (runs: Top back end). The RTL is frozen at the step unit's
+change (runs: RTL freeze). The design is **not signed off**:
+`signoff/pending` lists every open item with its figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +7.6 ps, hold +2.0 ps at FF (run 7, finished without its ECO); top (previous pass): setup -135.5 ps, hold -139.9 ps at SS, -96.8 ps at FF | runs: Clock plan, slice run 7; Top back end, third pass finished |
-| top clock | slices' registers with the top's registers | placement trial of the new plan: top mean 433 against the slices' 437 ps at SS, 296 against 298 ps at FF, 208 trim buffers (estimates); previous pass at sign-off: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60) | runs: Clock plan; Top back end, third pass finished |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +10.1 ps at SS, hold +10.1 ps at FF (run 8, signed off); top (previous pass): setup -135.5 ps, hold -139.9 ps at SS, -96.8 ps at FF | runs: Clock plan, Slice run 8; Top back end, third pass finished |
+| top clock | slices' registers with the top's registers | top pass 4 after the tree: top 353.6 to 439.4 ps at SS (mean 405.4) against the slices' 384 to 397 ps (estimates); previous pass at sign-off: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60) | runs: Clock plan, Top pass 4; Top back end, third pass finished |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
 | lanes | 4 to 8 | 4 | runs: Trial synthesis |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four, on the RTL and on the previous pass's final netlists | `tests/roundtrip`, `make roundtrip-netlist` |
@@ -48,13 +44,13 @@ and cause.
 | placed cells (estimate) | about 119,000 | about 175,000 synthesized, with four slices | runs: Trial synthesis |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
-| SLVT share | at most 35% of cells | slice 10.5% (run 5), top 3.5% (previous pass) | `make cell-mix` |
-| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 7): mean arrival 279.9 ps at SS (run 5: 475 ps), skew 62.2 ps, port skew 43.0 ps (limit 44.4), clock slew 25.8 ps at TT | runs: Clock plan, slice run 7 |
+| SLVT share | at most 35% of cells | slice 7.0% (run 8), top 3.5% (previous pass) | `make cell-mix` |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 8): registers 223.4 to 255.6 ps at SS (mean 239.2, run 5: 475), port skew 16.4 ps (limit 44.4), clock slew 22.2 ps at TT at the registers; the own clock-slew check fails on four tree pins (worst 123.2 ps at an SRAM clock pin) | runs: Clock plan, Slice run 8 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
-| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 5); top: 48 chains (final netlist) | `make scan-shift` |
+| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 8); top: 48 chains (previous pass's final netlist) | `make scan-shift` |
 | idle power | at most 15% of full load | 5.91% (4.1 of 69.4 mW, final top, TT extraction, netlist activity) | `make idle-ratio`; runs: Idle power |
-| static IR drop | 1% slice, 2% top | slice 0.27% at 38.3 mW (run 7); top 1.38% at 170.1 mW (previous pass) | sign-off ir; runs: Clock plan, slice run 7; Top back end, third pass finished |
-| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 7); 99.5% and 99.1% (top, previous pass) | sign-off coverage |
+| static IR drop | 1% slice, 2% top | slice 0.20% VDD, 0.32% VSS at 38.1 mW (run 8); top 1.38% at 170.1 mW (previous pass) | sign-off ir; runs: Clock plan, Slice run 8; Top back end, third pass finished |
+| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 8); 99.5% and 99.1% (top, previous pass) | sign-off coverage |
 
 ## Running
 
@@ -77,9 +73,10 @@ few hours and runs outside CI. Both levels end with the ECO stage on
 extracted wires, which keeps every routed wire but those of the nets it
 changes and fails if a clock wire changed; `TOP_ECO=0` finishes the top from
 its routed database for comparison. `make signoff` has not yet been run end
-to end from a clean checkout: the recorded layouts were built stage by
-stage, the slice of run 7 finished from its routed database after its ECO's
-clock-wire check failed (runs: Clock plan). `make handoff` writes the hand-off views
+to end from a clean checkout: slice run 8 was built by make in a clean
+checkout stage by stage, and the top has no final layout on it yet (runs:
+Clock plan). `make signoff SIGNOFF_ARGS=--record` also writes
+`runs/signoff.csv`. `make handoff` writes the hand-off views
 alone into `build/handoff/LEVEL/`: GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, extracted SPEF and the constraints of each mode.
 
