@@ -222,6 +222,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0
      - 5,297
+   * - `Clock plan`_, top pass 4 on slice run 8, stopped
+     - top
+     - repair after the tree (placement estimates)
+     - +2.5
+     -
+     - -61.0 before repair (2,541 hold buffers)
+     - global route did not converge
+     -
+     -
 
 The records:
 
