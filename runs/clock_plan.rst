@@ -383,6 +383,10 @@ scratch folder. It added only 15 buffers (registers 369.3 to 440.5 ps,
 mean 406.9, skew 71.2), because the leaf trim stops after its first pass
 when that pass adds nothing, and the first pass only trims leaves more than
 40 ps below the target. The same stop left slice run 8 without trim buffers
-(skew 32.2 ps, within its limits). The change was not kept. Mending the trim
-loop changes the slice's clock stage too, so it waits for a run that
-rebuilds both levels from the tree.
+(skew 32.2 ps, within its limits). With the loop mended as well (in the
+scratch copy of the scripts) the trim added 218 buffers and the mean rose to
+415.4 ps, but the latest registers moved to 489.6 ps (skew 106.7 ps), so the
+tree got worse, and neither change was kept. Why the trim moved registers
+later than any leaf before it has not been found. Mending the trim loop
+changes the slice's clock stage too, so it waits for a run that rebuilds
+both levels from the tree.
