@@ -385,8 +385,12 @@ when that pass adds nothing, and the first pass only trims leaves more than
 40 ps below the target. The same stop left slice run 8 without trim buffers
 (skew 32.2 ps, within its limits). With the loop mended as well (in the
 scratch copy of the scripts) the trim added 218 buffers and the mean rose to
-415.4 ps, but the latest registers moved to 489.6 ps (skew 106.7 ps), so the
-tree got worse, and neither change was kept. Why the trim moved registers
-later than any leaf before it has not been found. Mending the trim loop
+415.4 ps. The spread narrowed (5% to 95% of the registers at 401.5 to 430.5
+ps) but three registers of the channel loader and the scheduler, each
+behind a trim buffer on a leaf of a few sinks, moved to 460 to 489.6 ps
+(skew 106.7 ps). Repair after that tree still inserted 2,212 hold buffers
+for 2,647 endpoints, the worst on scan inputs (-69.0 ps at
+``u_channel_loader.ld_bank[3]_reg/SI``), and legalizing in the default
+window again left 81 cells unplaced. Neither change was kept. Mending the trim loop
 changes the slice's clock stage too, so it waits for a run that rebuilds
 both levels from the tree.
