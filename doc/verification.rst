@@ -169,6 +169,10 @@ Known weaknesses
   core resets at 256 offsets left the top's outputs equal in every cycle for
   the other four (run records, Bench and mutants). The slice-level bench
   catches all 50 of them, but it counts only as an extra bench.
+- Sign beats that the bench takes in the first cycles after ``rst_n``
+  falls, before the reset reaches the sign queue, are counted as flushed and
+  are neither compared nor flagged, since the monitor's reset branch does
+  not look at them.
 - The bench accepts either parameter set for a vector that starts while a
   commit is in flight, so it cannot see which cycle the core takes the set.
   It does check that two vectors starting one phase apart can run on
