@@ -391,6 +391,14 @@ behind a trim buffer on a leaf of a few sinks, moved to 460 to 489.6 ps
 (skew 106.7 ps). Repair after that tree still inserted 2,212 hold buffers
 for 2,647 endpoints, the worst on scan inputs (-69.0 ps at
 ``u_channel_loader.ld_bank[3]_reg/SI``), and legalizing in the default
-window again left 81 cells unplaced. Neither change was kept. Mending the trim loop
+window again left 81 cells unplaced. Neither change was kept.
+
+On that trial's tree, before repair, the hold misses at FF were mostly of
+two kinds: 495 scan inputs of the hub's registers from other hub registers,
+and 521 data inputs of the channel loader's and the symbol queue's
+registers from the stream ports (282 and 239; 252 and 236 at SS). The
+ports' minimum input delay of 0 refers to the top's mean arrival, and those
+registers clock after it, so each stream input needs hold buffers at the
+north end for as long as its register stands late in the tree. Mending the trim loop
 changes the slice's clock stage too, so it waits for a run that rebuilds
 both levels from the tree.
