@@ -96,10 +96,12 @@ proc hang_srams {sram_clocks} {
     # A connection made in the database leaves the resizer's parasitics
     # stale, and insert_buffer then stops (EST-0104) until they are estimated.
     estimate_parasitics -placement
+    # The buffer stands halfway to the pin. Placed at the driver, it drove up
+    # to 80 um of wire, and the SRAM's clock pin saw 123 ps of slew at SS.
     lassign [$driver getLocation] driver_x driver_y
     set name [[$iterm getInst] getName]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
-      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
     puts [format "cts: %s clocked from %s (%.1f ps at SS, target %.1f ps)" $name [$net getName] $time $target]
     estimate_parasitics -placement
@@ -393,7 +395,41 @@ proc trim_leaves {root_net {floor 0.0}} {
     estimate_parasitics -placement
     mean_clock_arrival core_clk slow
     puts "cts: trim pass $pass added $added buffers"
-    if {!$added} break
+    if {!$added && $pass > 0} break
   }
   return $inserted
+}
+
+# Long clock wires
+# A tree cell that stands more than the limit from its net's driver gets a
+# repeater halfway. The slice's root gate, 80 um from the port's buffer, saw
+# 73 ps of slew at SS on that one wire.
+proc repeat_long_wires {net limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUFx*_ASAP7_* $master] && ![string match ICG* $master]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      if {$distance <= $limit} continue
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
+        -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+        -buffer_name clock_repeater -net_name clock_repeater
+      puts [format "cts: repeater ahead of %s, %.1f um from its driver" $name $distance]
+      incr added
+    }
+  }
+  foreach child [tree_children $net] {
+    set output [branch_output $child]
+    if {$output ne "NULL"} { incr added [repeat_long_wires $output $limit] }
+  }
+  return $added
 }

@@ -39,6 +39,8 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] 60.0] clock repeaters"
 
 
 # Timing on the built tree
