@@ -70,10 +70,12 @@ proc apply_dont_use {} {
 # Wire parasitics and routing layers
 proc set_parasitics {} {
   global platform level
+  # Clock wires keep the platform's estimate of 51 ohm/um. With M5's
+  # 19 ohm/um instead, a session that read the built slice's tree put its
+  # registers' mean at 193 ps at SS, against 247 ps in the clock stage's own
+  # session and 239 ps extracted after routing. The top's repair then saw its
+  # registers 30 to 45 ps ahead of the slices', whose views are extracted.
   source $platform/setRC.tcl
-  # The platform estimates clock wires at 51 ohm/um, far above the 19 ohm/um
-  # of M5, on which the tree will be routed.
-  set_wire_rc -clock -layer M5
   if {$level eq "pcd_slice"} {
     set_routing_layers -signal M2-M6 -clock M4-M6
   } else {
