@@ -33,5 +33,8 @@ if {[file exists $pin_list]} {
 # another encoding; the check below compares their shapes.
 detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
+# The routed database is kept under another name if the check fails, for
+# the inspection of the changed clock wires.
+write_db $out/eco_routed.odb
 puts "eco: [check_clock_wires $out/eco_clock_wires.txt] clock nets keep their wires"
-write_db $out/eco.odb
+file rename -force $out/eco_routed.odb $out/eco.odb
