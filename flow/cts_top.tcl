@@ -81,11 +81,18 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [net_loads $trunk_net]
 detailed_placement
 
 # Tree
-# SLVT buffers as in the slice, with wire delay estimated on M5.
+# SLVT buffers as in the slice
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -balance_levels -apply_ndr none
+  -sink_clustering_enable -balance_levels -apply_ndr none -distance_between_buffers 50
 set_propagated_clock [all_clocks]
+
+# Long tree wires
+# With buffers at most 50 um apart the tree still has 17 wires of 60 to
+# 110 um, from its upper levels to leaf buffers and clock gates. Each takes a
+# repeater halfway, as in the slice.
+estimate_parasitics -placement
+puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] 60.0] clock repeaters"
 
 
 # Slices on the trunk
@@ -112,7 +119,6 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $slice_pins
 # near the mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-hang_srams $sram_clocks
 
 proc slice_registers {corner} {
   global slice_pins insertion
@@ -153,6 +159,156 @@ if {"fast" in $corner_names} {
   }
 }
 puts "cts: $trimmed leaf trim buffers"
+
+# The SRAMs hang after the trim, so that they take the trimmed mean.
+estimate_parasitics -placement
+hang_srams $sram_clocks
+
+# Stream input units
+# The stream ports' budgets count from the registers' mean arrival with a
+# minimum input delay of 0, so a register that captures a port and clocks
+# after the mean needs that much hold delay on the port's wire. In the fourth
+# pass those registers clocked after the mean, and the hold buffers on their
+# inputs crowded the spine's north end.
+# A trial that moved only the capturing registers' gates still took 2,634
+# hold buffers, many on the paths to the units' next registers, so every
+# register of the symbol queue and the channel loader is set the lead before
+# the mean (1,197 hold buffers in the same trial otherwise). Each
+# clock gate of those units, or a register where it has none, moves up the
+# tree past the buffers that delay it, to the net that brings its registers
+# nearest that target at SS.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match BUFx* [[$inst getMaster] getName]] ? "A" : "CLK"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc advance_units {units lead stop_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+
+  # Registers of the units under the gate that moves, one a leaf net. An
+  # ungated register moves with its leaf's buffer where the leaf serves the
+  # units alone, or else by itself.
+  set movers {}
+  set sampled {}
+  set island {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[lsearch -exact $units [lindex [split [$inst getName] .] 0]] < 0} continue
+    dict set island [$inst getName] 1
+  }
+  foreach name [dict keys $island] {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set leaf [$iterm getNet]
+    set mover ""
+    set up $iterm
+    while 1 {
+      set driver [clock_driver $up]
+      if {$driver eq "" || [$up getNet] eq $stop_net} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set mover $driver
+        break
+      }
+      if {![string match BUFx* [[$driver getMaster] getName]]} break
+      set up [$driver findITerm A]
+    }
+    if {$mover eq ""} {
+      set mover $inst
+      set driver [clock_driver $iterm]
+      if {$driver ne "" && [string match BUFx* [[$driver getMaster] getName]] && $leaf ne $stop_net} {
+        set others [lmap pin [leaf_sinks $leaf] {
+          expr {[dict exists $island [lindex [split $pin /] 0]] ? [continue] : $pin}
+        }]
+        if {![llength $others] && [llength [tree_children $leaf]] == 0} { set mover $driver }
+      }
+    } elseif {[dict exists $sampled $leaf]} {
+      continue
+    }
+    dict set sampled $leaf 1
+    dict lappend movers [$mover getName] $name/CLK
+  }
+
+  set moved 0
+  dict for {name pins} $movers {
+    set inst [$block findInst $name]
+    set iterm [clock_input $inst]
+    set times {}
+    foreach pin $pins {
+      if {![catch {arrival $pin slow} time]} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$now - $target < 8.0} continue
+
+    # Nets up the tree through buffers, nearest first
+    set first [clock_driver $iterm]
+    if {$first eq "" || [catch {arrival [clock_output $first] slow} start]} continue
+    lassign [$iterm getAvgXY] found x y
+    set choice ""
+    set best [expr {$now - $target}]
+    set up $iterm
+    while 1 {
+      set driver [clock_driver $up]
+      if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]] || [$up getNet] eq $stop_net} break
+      set up [$driver findITerm A]
+      set upper [clock_driver $up]
+      if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
+      if {[catch {arrival [clock_output $upper] slow} time]} break
+      set gain [expr {$start - $time}]
+      if {$gain > $now - $target + 20.0} break
+      lassign [$upper getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$distance > 50.0} continue
+      if {abs($now - $gain - $target) < abs($best)} {
+        set best [expr {$now - $gain - $target}]
+        set choice [list [$up getNet] $gain $distance]
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "cts: %s stays %.1f ps after the target" $name [expr {$now - $target}]]
+      continue
+    }
+    lassign $choice net gain distance
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    # Buffers left without loads go.
+    while {$old ne "NULL" && [llength [net_loads $old]] == 0} {
+      set driver [$old getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      if {![string match BUFx* [[$buffer getMaster] getName]]} break
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      set old $above
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    puts [format "cts: %s moved up %.1f ps at SS, %.1f ps from the target, to %s, %.1f um away" \
+      $name $gain $best [$net getName] $distance]
+    incr moved
+  }
+  return $moved
+}
+
+set centre [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_centre*] 0]
+set clock_root [[[$block findInst $centre] findITerm Y] getNet]
+puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] clock gates and registers moved up"
 
 # Slice clock pins
 # A slice whose registers still clock more than the window before the top's
