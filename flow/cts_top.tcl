@@ -323,9 +323,11 @@ foreach pin $slice_pins {
   }
 }
 
-# Trunk nets on the double-spacing rule
-set trunks [apply_trunk_rule $root_net {M5 M6 M7}]
-puts "cts: $trunks trunk nets on the double-spacing rule"
+# The top's trunk nets keep the default rule. With double spacing on M5 to
+# M7 on its 556 trunk nets, global routing could not remove the overflow and
+# began to drop the rule one net at a time (the fourth pass and a placement
+# trial of this stage), while the same trial without the rule routed with no
+# overflow after 22 minutes.
 
 detailed_placement
 global_connect
