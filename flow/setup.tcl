@@ -70,11 +70,10 @@ proc apply_dont_use {} {
 # Wire parasitics and routing layers
 proc set_parasitics {} {
   global platform level
-  # Clock wires keep the platform's estimate of 51 ohm/um. With M5's
-  # 19 ohm/um instead, a session that read the built slice's tree put its
-  # registers' mean at 193 ps at SS, against 247 ps in the clock stage's own
-  # session and 239 ps extracted after routing. The top's repair then saw its
-  # registers 30 to 45 ps ahead of the slices', whose views are extracted.
+  # Clock wires keep the platform's estimate of 51 ohm/um. On the slice's
+  # built tree it reads the registers' mean 4% later than M5's 19 ohm/um
+  # (274.6 against 264.7 ps at SS), and with M5's the third pass's top read
+  # 4% early against its routed tree (641.7 against 670.2 ps).
   source $platform/setRC.tcl
   if {$level eq "pcd_slice"} {
     set_routing_layers -signal M2-M6 -clock M4-M6
