@@ -54,8 +54,12 @@ puts "eco: [llength [clock_nets]] clock nets and $clock_cells tree cells held"
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -max_iterations 50 -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+# Setup is repaired to 20 ps and hold may not take it below that, since the
+# reroute reads worse than the edit's estimate on the changed nets. In slice
+# run 9 four hold buffers that the ECO added on ld_data[118] left setup at
+# +0.5 ps on the edit's estimate and -19.9 ps at sign-off after the reroute.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_iterations 50 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -setup_margin 20
 
 # Only new and resized cells move, or legalizing around them would shift
 # routed neighbours.
