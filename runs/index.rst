@@ -231,6 +231,33 @@ figures of a full sign-off run with its own extraction.
      - global route did not converge
      -
      -
+   * - `Clock plan`_, slice run 9, first ECO, sign-off
+     - slice
+     - final (stale GDS)
+     - -19.9
+     - -53.4
+     -
+     -
+     -
+     -
+   * - `Clock plan`_, slice run 9, ECO with setup margin, sign-off
+     - slice
+     - final
+     - +4.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 5,325
+   * - `Clock plan`_, top pass 5 on slice run 9, stopped
+     - top
+     - repair on the routed guides
+     - +0.4 (placement estimates)
+     -
+     - -78.3 before repair (3,444 hold buffers)
+     - 0, then GRT-0232 in the incremental route
+     -
+     -
 
 The records:
 

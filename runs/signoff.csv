@@ -8,18 +8,18 @@ pcd_slice,bench_idle_start_ns,2606.28
 pcd_slice,bench_lanes,4
 pcd_slice,bench_workload_end_ns,23340.6
 pcd_slice,bench_workload_start_ns,5154.4
-pcd_slice,cell_area_um2,5296.86
+pcd_slice,cell_area_um2,5324.98
 pcd_slice,core_area_um2,13882.7
 pcd_slice,die_area_um2,14140.6
 pcd_slice,excepted_endpoints,16
 pcd_slice,exceptions,6
-pcd_slice,hold_slack_ns,0.010078
+pcd_slice,hold_slack_ns,0.010377
 pcd_slice,period_ns,0.888
-pcd_slice,power_mw,38.0813
-pcd_slice,setup_slack_ns,0.010114
+pcd_slice,power_mw,38.1865
+pcd_slice,setup_slack_ns,0.003983
 pcd_slice,synth_cells,39580
 pcd_slice,timed_endpoints,12117
-pcd_slice,wire_length_um,189679
+pcd_slice,wire_length_um,193637
 pcd_top,bench_commit_after_reset_apb_cycles,56
 pcd_top,bench_commit_apb_cycles,9
 pcd_top,bench_cycles_per_vector,512
