@@ -96,13 +96,20 @@ proc hang_srams {sram_clocks} {
     # A connection made in the database leaves the resizer's parasitics
     # stale, and insert_buffer then stops (EST-0104) until they are estimated.
     estimate_parasitics -placement
-    # The buffer stands halfway to the pin. Placed at the driver, it drove up
-    # to 80 um of wire, and the SRAM's clock pin saw 123 ps of slew at SS.
+    # The buffer stands 10 um from the pin, since the pin's 25 fF at the end
+    # of a long wire sets its slew. Halfway to the pin, 33.5 um from it, the
+    # slice's bank0_hi saw 64.7 ps at SS, against 31.5 ps at 12 um. The wire
+    # to the buffer is cut like any other long tree wire.
     lassign [$driver getLocation] driver_x driver_y
+    set length [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    set fraction [expr {$length > 20.0 ? 10.0 / $length : 0.5}]
     set name [[$iterm getInst] getName]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $name/clk] \
-      -location [list [expr {($driver_x + $x) / 2.0 / $dbu}] [expr {($driver_y + $y) / 2.0 / $dbu}]] \
+      -location [list [expr {($x + $fraction * ($driver_x - $x)) / $dbu}] [expr {($y + $fraction * ($driver_y - $y)) / $dbu}]] \
       -buffer_name sram_clock_buffer -net_name sram_clock
+    set buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+    split_wire $buffer_input $from_x $from_y $::clock_wire_limit
     puts [format "cts: %s clocked from %s (%.1f ps at SS, target %.1f ps)" $name [$net getName] $time $target]
     estimate_parasitics -placement
   }
@@ -401,9 +408,28 @@ proc trim_leaves {root_net {floor 0.0}} {
 }
 
 # Long clock wires
-# A tree cell that stands more than the limit from its net's driver gets a
-# repeater halfway. The slice's root gate, 80 um from the port's buffer, saw
-# 73 ps of slew at SS on that one wire.
+set clock_wire_limit 35.0
+# A tree wire longer than the limit is cut into equal lengths below it by
+# repeaters. One repeater halfway on the slice's 87 um root wire still left
+# 61.6 ps of slew at SS at its input, since that wire runs on M4 and M5 at
+# about 53 ohm/um.
+proc split_wire {iterm from_x from_y limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double($dbu)}]
+  set pieces [expr {int(ceil($distance / $limit))}]
+  set load $iterm
+  for {set piece [expr {$pieces - 1}]} {$piece > 0} {incr piece -1} {
+    set fraction [expr {double($piece) / $pieces}]
+    set name [[$load getInst] getName]/[[$load getMTerm] getName]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
+      -location [list [expr {($from_x + $fraction * ($x - $from_x)) / $dbu}] [expr {($from_y + $fraction * ($y - $from_y)) / $dbu}]] \
+      -buffer_name clock_repeater -net_name clock_repeater
+    set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+  }
+  return [expr {$pieces - 1}]
+}
+
 proc repeat_long_wires {net limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -419,12 +445,9 @@ proc repeat_long_wires {net limit} {
       lassign [$iterm getAvgXY] found x y
       set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
       if {$distance <= $limit} continue
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
-        -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
-        -buffer_name clock_repeater -net_name clock_repeater
-      puts [format "cts: repeater ahead of %s, %.1f um from its driver" $name $distance]
-      incr added
+      set count [split_wire $iterm $driver_x $driver_y $limit]
+      puts [format "cts: %d repeaters ahead of %s/%s, %.1f um from its driver" $count [$inst getName] [[$iterm getMTerm] getName] $distance]
+      incr added $count
     }
   }
   foreach child [tree_children $net] {

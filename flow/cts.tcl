@@ -40,7 +40,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] 60.0] clock repeaters"
+puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] $clock_wire_limit] clock repeaters"
 
 
 # Timing on the built tree

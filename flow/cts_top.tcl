@@ -92,7 +92,7 @@ set_propagated_clock [all_clocks]
 # 110 um, from its upper levels to leaf buffers and clock gates. Each takes a
 # repeater halfway, as in the slice.
 estimate_parasitics -placement
-puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] 60.0] clock repeaters"
+puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] $clock_wire_limit] clock repeaters"
 
 
 # Slices on the trunk
