@@ -7,13 +7,15 @@
 # came out 50 ps after the mean, over the port skew limit of 44 ps. At the
 # top the hub's largest gate clocks 1,281 registers.
 #
-# Each gate with more than max_sinks register clock pins is copied, and its
-# registers are split between the copies by halving their bounding box along
-# its longer side until each group has at most max_sinks. A copy has the
+# Each gate with more than max_sinks register clock pins, or whose registers
+# span more than max_span um (half the bounding box's perimeter, where
+# max_span is given), is copied, and its registers are split between the
+# copies by halving their bounding box along its longer side until each group
+# meets both limits. A copy has the
 # original's clock, enable and scan-enable nets, so its logic is the same;
 # it stands at its group's centre, where detailed placement legalizes it.
 
-proc split_clock_gates {max_sinks} {
+proc split_clock_gates {max_sinks {max_span 0}} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -38,8 +40,9 @@ proc split_clock_gates {max_sinks} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $iterm $x $y]
     }
-    if {!$registers_only || [llength $sinks] <= $max_sinks} continue
-    set groups [split_group $sinks $max_sinks]
+    if {!$registers_only} continue
+    set groups [split_group $sinks $max_sinks $max_span]
+    if {[llength $groups] == 1} continue
     set nets {}
     foreach pin {CLK ENA SE} {
       dict set nets $pin [[$gate findITerm $pin] getNet]
@@ -82,18 +85,20 @@ proc split_clock_gates {max_sinks} {
 }
 
 # Halve a list of {iterm x y} along the longer side of its bounding box until
-# each part has at most max_sinks entries.
-proc split_group {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
+# each part has at most max_sinks entries and, where max_span is given, a
+# half perimeter of at most max_span um. A part of eight or fewer is kept.
+proc split_group {sinks max_sinks {max_span 0}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $max_sinks && ($max_span <= 0 || $span <= $max_span || [llength $sinks] <= 8)} {
+    return [list $sinks]
+  }
   set key [expr {$width > $height ? 1 : 2}]
   set sorted [lsort -integer -index $key $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
-    [split_group [lrange $sorted $half end] $max_sinks]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [split_group [lrange $sorted $half end] $max_sinks $max_span]]
 }

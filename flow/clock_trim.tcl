@@ -26,12 +26,15 @@ proc clock_leaves {net} {
 }
 
 # Register clock pins on a leaf net
+# A clock gate reads as sequential too. Where the tree puts gates and
+# registers on one net, a gate counted as a leaf sink took the trim buffers
+# ahead of its whole branch (93 ps on the top's hub gates in a trial).
 proc leaf_sinks {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   return $pins

@@ -41,7 +41,10 @@ foreach inst [$block getInsts] {
 
 # Large clock gates split by location, before the tree is built
 source $flow_dir/clock_gate_split.tcl
-puts "cts: [split_clock_gates 48] clock-gate copies"
+# A gate whose registers span more than 40 um is split too. Gates whose
+# registers lay 70 um apart drove repeaters behind them and clocked 60 to
+# 100 ps after the bulk of the leaves (a placement trial).
+puts "cts: [split_clock_gates 48 40.0] clock-gate copies"
 detailed_placement
 # A split enable now reaches several gates across the spine.
 estimate_parasitics -placement
@@ -81,16 +84,21 @@ insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [net_loads $trunk_net]
 detailed_placement
 
 # Tree
-# SLVT buffers as in the slice
+# SLVT buffers as in the slice. The tree builder takes the clock gates for
+# sinks with an insertion delay of their own and balanced them with 88 delay
+# buffers, 9 to 11 on every path, which left the registers at 377 to 494 ps
+# at SS (fifth pass). Without that balancing the registers came out at 308
+# to 512 ps (p5 to p95 349 to 427) on a tree 45 ps shorter, and the common
+# delay and the trim below line them up.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -balance_levels -apply_ndr none -distance_between_buffers 50
+  -sink_clustering_enable -no_insertion_delay -apply_ndr none -distance_between_buffers 50
 set_propagated_clock [all_clocks]
 
 # Long tree wires
-# With buffers at most 50 um apart the tree still has 17 wires of 60 to
-# 110 um, from its upper levels to leaf buffers and clock gates. Each takes a
-# repeater halfway, as in the slice.
+# With buffers at most 50 um apart the tree still has wires of 35 to 110 um,
+# from its upper levels to leaf buffers and clock gates, and the trunk from
+# the port. They are cut as in the slice.
 estimate_parasitics -placement
 puts "cts: [repeat_long_wires [[$block findBTerm clk] getNet] $clock_wire_limit] clock repeaters"
 
@@ -135,6 +143,195 @@ foreach corner $corner_names {
     $corner [slice_registers $corner] [mean_clock_arrival core_clk $corner]]
 }
 
+# Tree moves
+# A clock gate, or a leaf buffer or register where there is none, moves up
+# the tree past the buffers that delay it to the net that brings its
+# registers nearest a target at SS. The moves of a round are chosen on one
+# timing update and the next round sees their effect. One move at a time,
+# with the timing brought up to date after each, took 20 s a move.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match BUFx* [[$inst getMaster] getName]] ? "A" : "CLK"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc advance_units {units lead stop_net {tolerance 8.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Registers of the units under the gate that moves, one a leaf net. An
+  # ungated register moves with its leaf's buffer where the leaf serves the
+  # units alone, or else by itself.
+  set island {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    if {[lsearch -exact $units [lindex [split [$inst getName] .] 0]] < 0} continue
+    dict set island [$inst getName] 1
+  }
+
+  set moved 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
+    set movers {}
+    set sampled {}
+    foreach name [dict keys $island] {
+      set inst [$block findInst $name]
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set leaf [$iterm getNet]
+      set mover ""
+      set up $iterm
+      while 1 {
+        set driver [clock_driver $up]
+        if {$driver eq "" || [$up getNet] eq $stop_net} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set mover $driver
+          break
+        }
+        if {![string match BUFx* [[$driver getMaster] getName]]} break
+        set up [$driver findITerm A]
+      }
+      if {$mover eq ""} {
+        set mover $inst
+        set driver [clock_driver $iterm]
+        if {$driver ne "" && [string match BUFx* [[$driver getMaster] getName]] && $leaf ne $stop_net} {
+          set others [lmap pin [leaf_sinks $leaf] {
+            expr {[dict exists $island [lindex [split $pin /] 0]] ? [continue] : $pin}
+          }]
+          if {![llength $others] && [llength [tree_children $leaf]] == 0} { set mover $driver }
+        }
+      } elseif {[dict exists $sampled $leaf]} {
+        continue
+      }
+      dict set sampled $leaf 1
+      dict lappend movers [$mover getName] $name/CLK
+    }
+
+    # Each mover's new net from the timing at the start of the round
+    set plan {}
+    dict for {name pins} $movers {
+      set inst [$block findInst $name]
+      set iterm [clock_input $inst]
+      set times {}
+      foreach pin $pins {
+        if {![catch {arrival $pin slow} time]} { lappend times $time }
+      }
+      if {![llength $times]} continue
+      set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$now - $target < $tolerance} continue
+      set first [clock_driver $iterm]
+      if {$first eq "" || [catch {arrival [clock_output $first] slow} start]} continue
+      lassign [$iterm getAvgXY] found x y
+      set choice ""
+      set best [expr {$now - $target}]
+      set up $iterm
+      while 1 {
+        set driver [clock_driver $up]
+        if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]] || [$up getNet] eq $stop_net} break
+        set up [$driver findITerm A]
+        set upper [clock_driver $up]
+        if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
+        if {[catch {arrival [clock_output $upper] slow} time]} break
+        set gain [expr {$start - $time}]
+        if {$gain > $now - $target + 20.0} break
+        lassign [$upper getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > 50.0} continue
+        if {abs($now - $gain - $target) < abs($best)} {
+          set best [expr {$now - $gain - $target}]
+          set choice [list [[$up getNet] getName] $gain $distance]
+        }
+      }
+      if {$choice eq ""} {
+        if {$round == 0} { puts [format "cts: %s stays %.1f ps after the target" $name [expr {$now - $target}]] }
+        continue
+      }
+      lappend plan [list $name {*}$choice $best]
+    }
+    if {![llength $plan]} break
+
+    foreach entry $plan {
+      lassign $entry name net_name gain distance best
+      set net [$block findNet $net_name]
+      set inst [$block findInst $name]
+      if {$net eq "NULL" || $inst eq "NULL"} continue
+      set iterm [clock_input $inst]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      # Buffers left without loads go.
+      while {$old ne "NULL" && [llength [net_loads $old]] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUFx* [[$buffer getMaster] getName]]} break
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $above
+      }
+      puts [format "cts: %s moved up %.1f ps at SS, %.1f ps from the target, to %s, %.1f um away" \
+        $name $gain $best $net_name $distance]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  return $moved
+}
+
+proc leaf_percentile {fraction} {
+  set all {}
+  mean_clock_arrival core_clk slow
+  foreach leaf [clock_leaves [[[ord::get_db_block] findBTerm clk] getNet]] {
+    set pins [leaf_sinks $leaf]
+    set time [mean_arrival $pins slow]
+    if {$time < 0} continue
+    foreach pin $pins { lappend all $time }
+  }
+  set all [lsort -real $all]
+  return [lindex $all [expr {int($fraction * ([llength $all] - 1))}]]
+}
+
+# Common delay
+# The top's tree is shorter than the slices' pins and insertion, so buffers
+# at the die centre, ahead of the whole top tree and behind the slices' tap,
+# delay it until its 80th percentile leaf reaches the slices' registers. The
+# trim below then lifts the earlier leaves to them. Set at the mean instead,
+# the upper half of the top's registers stood 45 to 90 ps after the slices'
+# (a placement trial).
+set centre [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_centre*] 0]
+set clock_root [[[$block findInst $centre] findITerm Y] getNet]
+set centre_location [lmap value [[$block findInst $centre] getLocation] {expr {$value / double($dbu)}}]
+set stages 0
+while {$stages < 40 && [leaf_percentile 0.8] < [slice_registers slow] - 8.0} {
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [net_loads $clock_root] \
+    -location $centre_location -buffer_name clock_common -net_name clock_common
+  estimate_parasitics -placement
+  incr stages
+}
+puts [format "cts: %d common delay stages, top mean %.1f ps, slice registers %.1f ps at SS" $stages \
+  [mean_clock_arrival core_clk slow] [slice_registers slow]]
+
+# Late leaves
+# Gates behind long wires clocked up to 80 ps after the bulk of the leaves.
+set units [lsort -unique [lmap inst [$block getInsts] {
+  set master [$inst getMaster]
+  expr {[$master isSequential] && ![$master isBlock] ? [lindex [split [$inst getName] .] 0] : [continue]}
+}]]
+set lead [expr {[mean_clock_arrival core_clk slow] - [slice_registers slow] - 10.0}]
+puts "cts: [advance_units $units $lead $clock_root] late clock gates and leaves moved up"
+
 # Final trim
 # The top's leaves are trimmed to a window below their mean, and never below
 # the slices' register mean less 5 ps, so that the two levels' means meet
@@ -175,139 +372,7 @@ hang_srams $sram_clocks
 # register of the symbol queue and the channel loader is set the lead before
 # the mean (1,197 hold buffers in the same trial otherwise). Each
 # clock gate of those units, or a register where it has none, moves up the
-# tree past the buffers that delay it, to the net that brings its registers
-# nearest that target at SS.
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  set driver [$net getFirstOutput]
-  return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
-}
-
-proc clock_input {inst} {
-  return [$inst findITerm [expr {[string match BUFx* [[$inst getMaster] getName]] ? "A" : "CLK"}]]
-}
-
-proc clock_output {inst} {
-  return [$inst getName]/[expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-}
-
-proc advance_units {units lead stop_net} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set target [expr {[mean_clock_arrival core_clk slow] - $lead}]
-
-  # Registers of the units under the gate that moves, one a leaf net. An
-  # ungated register moves with its leaf's buffer where the leaf serves the
-  # units alone, or else by itself.
-  set movers {}
-  set sampled {}
-  set island {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
-    if {[lsearch -exact $units [lindex [split [$inst getName] .] 0]] < 0} continue
-    dict set island [$inst getName] 1
-  }
-  foreach name [dict keys $island] {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set leaf [$iterm getNet]
-    set mover ""
-    set up $iterm
-    while 1 {
-      set driver [clock_driver $up]
-      if {$driver eq "" || [$up getNet] eq $stop_net} break
-      if {[string match ICG* [[$driver getMaster] getName]]} {
-        set mover $driver
-        break
-      }
-      if {![string match BUFx* [[$driver getMaster] getName]]} break
-      set up [$driver findITerm A]
-    }
-    if {$mover eq ""} {
-      set mover $inst
-      set driver [clock_driver $iterm]
-      if {$driver ne "" && [string match BUFx* [[$driver getMaster] getName]] && $leaf ne $stop_net} {
-        set others [lmap pin [leaf_sinks $leaf] {
-          expr {[dict exists $island [lindex [split $pin /] 0]] ? [continue] : $pin}
-        }]
-        if {![llength $others] && [llength [tree_children $leaf]] == 0} { set mover $driver }
-      }
-    } elseif {[dict exists $sampled $leaf]} {
-      continue
-    }
-    dict set sampled $leaf 1
-    dict lappend movers [$mover getName] $name/CLK
-  }
-
-  set moved 0
-  dict for {name pins} $movers {
-    set inst [$block findInst $name]
-    set iterm [clock_input $inst]
-    set times {}
-    foreach pin $pins {
-      if {![catch {arrival $pin slow} time]} { lappend times $time }
-    }
-    if {![llength $times]} continue
-    set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$now - $target < 8.0} continue
-
-    # Nets up the tree through buffers, nearest first
-    set first [clock_driver $iterm]
-    if {$first eq "" || [catch {arrival [clock_output $first] slow} start]} continue
-    lassign [$iterm getAvgXY] found x y
-    set choice ""
-    set best [expr {$now - $target}]
-    set up $iterm
-    while 1 {
-      set driver [clock_driver $up]
-      if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]] || [$up getNet] eq $stop_net} break
-      set up [$driver findITerm A]
-      set upper [clock_driver $up]
-      if {$upper eq "" || ![string match BUFx* [[$upper getMaster] getName]]} break
-      if {[catch {arrival [clock_output $upper] slow} time]} break
-      set gain [expr {$start - $time}]
-      if {$gain > $now - $target + 20.0} break
-      lassign [$upper getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      if {$distance > 50.0} continue
-      if {abs($now - $gain - $target) < abs($best)} {
-        set best [expr {$now - $gain - $target}]
-        set choice [list [$up getNet] $gain $distance]
-      }
-    }
-    if {$choice eq ""} {
-      puts [format "cts: %s stays %.1f ps after the target" $name [expr {$now - $target}]]
-      continue
-    }
-    lassign $choice net gain distance
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    # Buffers left without loads go.
-    while {$old ne "NULL" && [llength [net_loads $old]] == 0} {
-      set driver [$old getFirstOutput]
-      if {$driver eq "NULL"} break
-      set buffer [$driver getInst]
-      if {![string match BUFx* [[$buffer getMaster] getName]]} break
-      set above [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old
-      set old $above
-    }
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    puts [format "cts: %s moved up %.1f ps at SS, %.1f ps from the target, to %s, %.1f um away" \
-      $name $gain $best [$net getName] $distance]
-    incr moved
-  }
-  return $moved
-}
-
-set centre [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_centre*] 0]
-set clock_root [[[$block findInst $centre] findITerm Y] getNet]
+# tree as above.
 puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] clock gates and registers moved up"
 
 # Slice clock pins
