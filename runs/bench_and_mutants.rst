@@ -285,3 +285,36 @@ Mutant 9 could be caught if the interface gave that number of cycles.
 
 The top's survivors are unchanged (14 and 18, and 91, 92, 94 and 97 in
 control logic), and the bench's twelve runs pass in 8.4 s.
+
+Round-trip check in the top-level bench
+---------------------------------------
+
+The specification fixes the hub round trip at exactly 7 cycles for every
+slice, and mutant 9 shortens it, so we tried that figure as a bench check.
+A copy of the top-level bench watched ``psum_valid`` and ``res_valid`` at
+each slice instance and required the residual at the seventh rising edge
+after each partial sum, counting both clock edges, since with rising edges
+alone the inverted root gate still reads 7 cycles at those ports. In scratch
+copies of the RTL it failed as it should:
+
+- one more register ahead of slice 2's residual inputs: all twelve runs
+  failed with ``slice 2 took its residual 8.0 cycles after its partial sum,
+  not 7``;
+- the slice's root gate output inverted: all twelve runs failed with 6.5
+  cycles on every slice.
+
+On the unmodified RTL the twelve runs passed in 8.0 s with 7 cycles on all
+four slices. The slice's release configuration then caught 26 of 30 general
+mutants (mutant 9 by the ``idle`` test) and 20 of 20 control mutants, in
+7.5 minutes at ``-j 2``.
+
+The check did not go into the bench. It reads signals inside ``dut``, and
+sign-off's ``design`` check allows a bench only the design's ports::
+
+    FAIL  design       13 of 14 items passed, 6 s
+            fail bench/inside: 16 places where the bench reaches inside the design: tb/pcd_tb.sv:247 dut.u_slice3, ...
+
+The slice therefore stays at 25 of 30 at a release. The round trip stays
+checked by its own probe (``tests/roundtrip``) on the RTL and the final
+netlists. Catching mutant 9 from the top's ports would need the interface to
+give the cycles from a vector's start to its sign beat, as noted above.
