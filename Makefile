@@ -113,10 +113,19 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 slice-place: $(SLICE)/place.odb
 
 # ECO on extracted wires: extraction, edits and the reroute of the changed nets
+# The top takes a second round from the first one's result. Its first round
+# repairs the nets that it adds on no parasitics at all, so their real wires
+# are timed only in the second: in a sixth-pass trial one round repaired
+# setup from -31.0 to +11.3 ps on its own reading and the finished top read
+# -83.0 ps, behind a buffer that its slew repair put into a register's
+# fanout tree.
 define eco_stages
 	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run_stage,$(1),eco,$(OPENROAD) flow/$(if $(filter pcd_top,$(1)),eco_top,eco).tcl)
 	$(call run_stage,$(1),eco_route,sh flow/eco_route.sh $(OPENROAD))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2_extract,ECO_FROM=eco $(OPENROAD) flow/eco_extract.tcl))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2,ECO_FROM=eco $(OPENROAD) flow/eco_top.tcl))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2_route,sh flow/eco_route.sh $(OPENROAD)))
 endef
 
 # The ECO keeps every routed wire but those of the nets it changes, and the

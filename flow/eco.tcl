@@ -1,6 +1,7 @@
 # Routed-database ECO: slew, setup and hold repair on extracted wires
 source [file dirname [info script]]/setup.tcl
-load_checkpoint route
+# ECO_FROM=eco starts a second round from the first one's result.
+load_checkpoint [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 # The extracted wires come from a session of their own, since the resizer
