@@ -427,7 +427,7 @@ proc split_wire {iterm from_x from_y limit} {
     set name [[$load getInst] getName]/[[$load getMTerm] getName]
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $name] \
       -location [list [expr {($from_x + $fraction * ($x - $from_x)) / $dbu}] [expr {($from_y + $fraction * ($y - $from_y)) / $dbu}]] \
-      -buffer_name clock_repeater -net_name clock_repeater
+      -buffer_name clock_repeater -net_name clock_segment
     set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
   }
   return [expr {$pieces - 1}]
