@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 # ECO_FROM=eco starts a second round from the first one's result.
 load_checkpoint [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+separate_net_names
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 # The extracted wires come from a session of their own, since the resizer
@@ -39,10 +40,13 @@ foreach net [$block getNets] {
 # compared after the reroute.
 source $flow_dir/clock_wires.tcl
 set clock_cells 0
+# A clock gate is not held itself, since the resizer then cannot buffer its
+# enable (RSZ-3006 at the top's split gates), and the flow's dont-use list
+# already keeps every gate on its cell.
 foreach net [clock_nets] {
   set_dont_touch [get_nets [$net getName]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       set_dont_touch [get_cells [[$iterm getInst] getName]]
       incr clock_cells
     }

@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 # ECO_FROM=eco starts a second round from the first one's result.
 load_checkpoint [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+separate_net_names
 # The technology LEF gives the cuts no resistance, so each takes the
 # platform's wire-estimate figure (setRC.tcl) before extraction. Without them
 # the slice's clock tree read 80 ps short of sign-off's extraction.

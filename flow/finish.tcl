@@ -2,21 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 load_checkpoint eco
 
-# Net names apart from instance names
-# Verilog gives a module's nets and instances one name space. The clock
-# stages' repeaters and their nets drew numbers from one counter, and in
-# slice run 10 clock_repeater5051 named both, which stopped every sign-off
-# check that reads the netlist. Such a net takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "finish: $renamed nets renamed apart from instances"
+puts "finish: [separate_net_names] nets renamed apart from instances"
 
 # Filler and decap
 # Every row is filled, so the wells run through and the decks see no gap.

@@ -89,6 +89,27 @@ proc load_checkpoint {name} {
   set_parasitics
 }
 
+# Net names apart from instance names
+# Verilog gives a module's nets and instances one name space, and a SPEF
+# reader takes NAME:PIN for an instance's pin. The clock stages' repeaters
+# and their nets drew numbers from one counter, and in slice run 10
+# clock_repeater5051 named both, which stopped every sign-off check that
+# reads the netlist, and the top's ECO read the extraction of the
+# repeaters' nets as pins of the repeaters (STA-1652). Such a net takes a
+# suffix.
+proc separate_net_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
 proc read_flow_constraints {} {
   global constraints_dir level
   read_sdc $constraints_dir/${level}_flow.sdc
