@@ -258,6 +258,33 @@ figures of a full sign-off run with its own extraction.
      - 0, then GRT-0232 in the incremental route
      -
      -
+   * - `Clock plan`_, slice run 10, sign-off
+     - slice
+     - final
+     - +19.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 5,320
+   * - `Clock plan`_, top pass 6 trial on slice run 9, finished
+     - top
+     - final (two ECO rounds, finishing stage's extraction)
+     - met
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     -
+   * - `Clock plan`_, top pass 6 on slice run 10, sign-off
+     - top
+     - final
+     - +20.6
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,860
 
 The records:
 

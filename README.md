@@ -10,47 +10,49 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the top after global route in the placement trial of the
-new clock plan and floorplan (queue SRAMs at the spine's ends, the hub
-between the slices' hub ends), with the slices of run 7 drawn inside their
-outlines; `make picture` draws both levels from their final layouts.
+The picture shows the final top of its sixth pass with the slices of run
+10 inside their outlines (queue SRAMs at the spine's ends, the hub between
+the slices' hub ends); `make picture` draws both levels from their final
+layouts.
 
-The slice passes sign-off. Its ninth run, with the clock-slew fixes
-and an ECO that repairs setup to a margin and keeps every routed wire but
-those of the nets it changes, gives SIGNOFF PASS with all 28 applicable
-checks passing (runs: Clock plan, Slice run 9). Of the project's own checks
-on that layout, scan shift and cell mix pass and the clock-slew check fails
-on two tree pins (64.7 ps at an SRAM clock pin, limit 60). The top is open. Its fifth pass, on the views of
-slice run 9 before its second ECO, stopped in global routing: the first
-route had no overflow, but repair on the routed guides found the spine too
-congested after the tree's 107 ps spread at SS left 3,444 hold buffers
-(runs: Clock plan, Top pass 5). Its last final layout (the third pass, on
-slice run 5) stands open on DRC, slack, clocks and electrical (runs: Top
-back end). The RTL is frozen at the step unit's
-change (runs: RTL freeze). The design is **not signed off**:
-`signoff/pending` lists every open item with its figure and cause.
+The slice passes sign-off. Its tenth run, with long clock wires cut under
+35 um and each SRAM's clock buffer beside its pin, gives SIGNOFF PASS with
+27 checks passed (the lock check, which has nothing to compare in a
+worktree, passes in the project folder), and the project's clock-slew,
+scan-shift and cell-mix checks pass on it (runs: Clock plan, Slice run 10).
+The top's sixth pass, on slice run 10's views, rebuilt the top's clock tree
+without the tree builder's latency balancing and with a common delay to the
+slices' registers, and takes its ECO in two rounds. Its final layout meets
+setup and hold at sign-off at every corner and mode, and passes the clock,
+LVS, equivalence and gate-level checks, while IR drop (3.99% on VDD, limit
+2%) and data slew on 31 pins (worst 320 ps, limit 250) stay open
+(runs: Clock plan, Top pass 6). DRC in
+the sampled windows and the levels check pass as well.
+The RTL is frozen at the step unit's change (runs: RTL freeze). The design
+is **not signed off**: `signoff/pending` lists every open item with its
+figure and cause.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +4.0 ps at SS, hold +10.4 ps at FF (run 9, signed off); top (previous pass): setup -135.5 ps, hold -139.9 ps at SS, -96.8 ps at FF | runs: Clock plan, Slice run 9; Top back end, third pass finished |
-| top clock | slices' registers with the top's registers | top pass 5 after the tree: top 386.4 to 493.8 ps at SS (mean 437.0) against the slices' 425 to 429 ps (estimates); previous pass at sign-off: port skew 76.0 ps (limit 44.4), clock slew 171.7 ps at TT (limit 60) | runs: Clock plan, Top pass 5; Top back end, third pass finished |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.8 ps at SS, hold +9.7 ps at FF (run 10, signed off); top: setup +20.6 ps at SS, hold +7.7 ps at FF (pass 6, sign-off slack passes) | runs: Clock plan, Slice run 10; Top pass 6 |
+| top clock | slices' registers with the top's registers | pass 6 final: top 427.7 to 494.3 ps at SS (mean 451.6, skew 66.6), slices' registers at about 461.5 ps; sign-off clocks pass: port skew 42.7 ps (limit 44.4), clock slew 59.7 ps at the registers (limit 60); own clock-slew check: 23 tree pins over 60 ps (worst 77.7 ps) | runs: Clock plan, Top pass 6 |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
 | lanes | 4 to 8 | 4 | runs: Trial synthesis |
-| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four, on the RTL and on the previous pass's final netlists | `tests/roundtrip`, `make roundtrip-netlist` |
+| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four, on the RTL and on pass 6's final netlists | `tests/roundtrip`, `make roundtrip-netlist` |
 | slice cells (estimate) | 27,000 | 38,821 synthesized at the trial, 39,580 with the step unit's second stage | runs: Trial synthesis; RTL freeze |
 | top cells (estimate) | 11,000 | 20,114 synthesized | runs: Trial synthesis |
 | placed cells (estimate) | about 119,000 | about 175,000 synthesized, with four slices | runs: Trial synthesis |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
-| SLVT share | at most 35% of cells | slice 7.9% (run 9), top 3.5% (previous pass) | `make cell-mix` |
-| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 9): registers at a mean of 283.1 ps at SS with 54.8 ps skew (run 5: 475), port skew 31.4 ps (limit 44.4), clock slew 22.5 ps at TT at the registers; the own clock-slew check fails on two tree pins (worst 64.7 ps at an SRAM clock pin, run 8: four, 123.2 ps) | runs: Clock plan, Slice run 9 |
+| SLVT share | at most 35% of cells | slice 7.1% (run 10), top 8.8% (pass 6) | `make cell-mix` |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 10): registers at a mean of 301.7 ps at SS with 60.6 ps skew (run 5: 475), port skew 35.5 ps (limit 44.4); own clock-slew check passes, worst tree pin 54.7 ps at SS | runs: Clock plan, Slice run 10 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
-| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 9); top: 48 chains (previous pass's final netlist) | `make scan-shift` |
+| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 10); top: 48 chains (pass 6's final netlist) | `make scan-shift` |
 | idle power | at most 15% of full load | 5.91% (4.1 of 69.4 mW, final top, TT extraction, netlist activity) | `make idle-ratio`; runs: Idle power |
-| static IR drop | 1% slice, 2% top | slice 0.45% at 38.2 mW (run 9); top 1.38% at 170.1 mW (previous pass) | sign-off ir; runs: Clock plan, Slice run 9; Top back end, third pass finished |
-| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 9); 99.5% and 99.1% (top, previous pass) | sign-off coverage |
+| static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW (run 10); top 3.99% on VDD at 170.0 mW (pass 6, open) | sign-off ir; runs: Clock plan, Slice run 10; Top pass 6 |
+| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 10); 99.5% and 99.1% (top, pass 6) | sign-off coverage |
 
 ## Running
 
@@ -71,15 +73,15 @@ hand-off views, runs the sign-off command at both levels and then the
 project's own checks, and fails at the end if any part failed. It takes a
 few hours and runs outside CI. Both levels end with the ECO stage on
 extracted wires, which keeps every routed wire but those of the nets it
-changes and fails if a clock wire changed by more than a pin access's
-reroute (a 5 um box and 2 um of wire); `TOP_ECO=0` finishes the top from
-its routed database for comparison. `make signoff` has not yet been run end
-to end from a clean checkout: slice run 9 was built by make in clean
-worktrees stage by stage (its ECO stage on a branch merged since), and the
-top has no final layout on it yet (runs: Clock plan). The stages' stamps
-include the flow's scripts, so a build at the current commit starts both
-levels again from the floorplan, since a comment in the shared setup
-changed after run 9. `make signoff SIGNOFF_ARGS=--record` also writes
+changes and fails if a clock wire changed by more than a small reroute (a
+15 um box and 2 um of wire); the top takes it in two rounds, and
+`TOP_ECO=0` finishes the top from its routed database for comparison.
+`make signoff` has not yet been run end to end from a clean checkout. Slice
+run 10 was built by make in a clean worktree (finished again at a later
+commit for a naming fix), and top pass 6 stage by stage with the Makefile's
+commands in the same build folder (runs: Clock plan). A build at the
+current commit starts both levels again from the floorplan, since the
+shared setup changed after those runs. `make signoff SIGNOFF_ARGS=--record` also writes
 `runs/signoff.csv`. `make handoff` writes the hand-off views
 alone into `build/handoff/LEVEL/`: GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, extracted SPEF and the constraints of each mode.
