@@ -897,8 +897,14 @@ The run read SIGNOFF FAIL, and four of its five failed checks failed only
 on their pending rows (drc, slack, clocks, levels), which named misses of
 the third pass that this pass no longer has. Those rows are removed, the
 electrical row gives the new figures and an ir row is added. The IR drop
-peaks in the 10 um channel between the slices, where this pass's hub cells
-and clock gates stand; the cause has not been analysed.
+lies in the 10 um channel between the slices, where this pass places hub
+cells and clock gates. Binned over 25 um squares from sign-off's voltage
+map, the drop is 26 to 28 mV along the channel's two rows from the die edge
+(fillers at x 0.6 um) to the spine, 12 to 13 mV in the spine at that
+height, and 1 to 9 mV everywhere else. The rails of those two rows are
+therefore fed only from the spine, with no strap down to them between the
+slices' halos, and the third pass, with few cells there, read 1.38%. A grid
+with straps in the channel, or no cells there, is the next step.
 
 The project's own checks on the final netlists and sign-off's extraction:
 
