@@ -922,6 +922,9 @@ The project's own checks on the final netlists and sign-off's extraction:
    * - clock slew (``make clock-slew``)
      - top fail: 23 of 10,536 tree pins over 60 ps at SS, worst 77.7 ps at
        a repeater's input (16 at TT and FF); slice pass
+   * - idle ratio (``make idle-ratio``)
+     - pass, 7.07% (4.83 of 68.31 mW of standard cells, TT extraction,
+       activity from the bench on the final netlists)
    * - flat timing (``make flat-timing``)
      - func passes at SS and FF (setup +13.7 ps, hold +25.8 ps at SS and
        +7.7 ps at FF, boundary hold +41.7 and +9.1 ps); shift fails on hold,

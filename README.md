@@ -50,7 +50,7 @@ figure and cause.
 | slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 10): registers at a mean of 301.7 ps at SS with 60.6 ps skew (run 5: 475), port skew 35.5 ps (limit 44.4); own clock-slew check passes, worst tree pin 54.7 ps at SS | runs: Clock plan, Slice run 10 |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
 | scan shift | every chain shifts through | slice: 8 chains (final netlist of run 10); top: 48 chains (pass 6's final netlist) | `make scan-shift` |
-| idle power | at most 15% of full load | 5.91% (4.1 of 69.4 mW, final top, TT extraction, netlist activity) | `make idle-ratio`; runs: Idle power |
+| idle power | at most 15% of full load | 7.07% (4.83 of 68.31 mW, top pass 6 final, TT extraction, netlist activity) | `make idle-ratio`; runs: Clock plan, Top pass 6 |
 | static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW (run 10); top 3.99% on VDD at 170.0 mW (pass 6, open) | sign-off ir; runs: Clock plan, Slice run 10; Top pass 6 |
 | coverage | at least 90% of lines and branches | 100% and 100% (slice, run 10); 99.5% and 99.1% (top, pass 6) | sign-off coverage |
 
