@@ -185,24 +185,41 @@ boundary path against the slice's timing views, and the flat timing of both
 netlists checks the whole path again.
 
 The budgets hold only for the clocking that they assume. A buffer beside the
-north-edge clock port drives a trunk of about 140 um to the die centre. There
-one BUFx24 starts the top's tree and one BUFx16f drives the four slice
-``clk`` pins, which meet at the centre, so the two levels share only the port
-buffer and the trunk. The slice pins see the clock about 165 ps after the
-port at SS and 133 ps at FF, and the slice's registers clock 238 to 265 ps
-later at SS (mean 250 ps) and 147 to 180 ps later at FF (mean 171 ps). The
-top's registers must be trimmed so that their mean is no earlier than the
-slices' register mean less 15 ps, and the two means must stay within 15 ps
-of each other at SS and at FF. The flow writes the slice's mean insertion
-delay at each corner beside its timing views in the slice's build folder
-(``pcd_slice_insertion_slow.txt`` and likewise for typical and fast), and
-the views have no driver on ``clk``.
+north-edge clock port drives a trunk of about 140 um, cut by repeaters, to
+the die centre. There one BUFx16f drives the four slice ``clk`` pins, which
+meet at the centre, and one BUFx24 drives the top's tree through a short
+chain of common delay buffers, so the two levels share the port buffer and
+the trunk. The common delay is set when the tree is built, so that the top's
+registers reach the slices' registers, and the top's leaves are then trimmed
+to no earlier than the slices' register mean less 5 ps.
 
-The clock arrivals above are placement estimates, and so are the uncommon
-clock paths that follow from them (about 250 to 280 ps at SS and 170 to
-195 ps at FF) and the derate losses in each budget. The figures measured
-inside the slice are given in the run records. Only flat timing on levels
-routed with this clocking can confirm the budgets.
+In the final layouts of slice run 10 and top pass 6, on the flow's own
+extraction, the arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - SS (ps)
+     - FF (ps)
+   * - slice ``clk`` pins, after the top's port
+     - 169.0
+     - 115.9
+   * - slice registers, after the slice's pin
+     - 266.2 to 326.8 (mean 301.7)
+     - 176.4 to 215.2 (mean 198.1)
+   * - top registers, after the port
+     - 427.7 to 494.3 (mean 451.6)
+     - 284.2 to 330.2 (mean 299.3)
+
+The slice's timing views carry the mean insertion delay at each corner
+(292.5 ps at SS, 233.0 ps at TT and 202.9 ps at FF, written beside the
+views in the slice's build folder as ``pcd_slice_insertion_slow.txt`` and
+likewise for typical and fast), and the views have no driver on ``clk``.
+The uncommon clock paths of the boundary are therefore about 280 to 330 ps
+at SS on each side. Flat timing of both final netlists with sign-off's
+extraction passes the boundary in the functional mode at SS and FF (hold
++41.7 ps at SS and +9.1 ps at FF, ``psum_data`` into the hub).
 
 Rules for the chip
 ------------------
