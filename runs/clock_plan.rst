@@ -896,7 +896,14 @@ the slices' pins at 169.0 ps at SS, so their registers at about 461.5 ps.
 The run read SIGNOFF FAIL, and four of its five failed checks failed only
 on their pending rows (drc, slack, clocks, levels), which named misses of
 the third pass that this pass no longer has. Those rows are removed, the
-electrical row gives the new figures and an ir row is added. The IR drop
+electrical row gives the new figures and an ir row is added. A second full
+run with those rows (``signoff run -j 8``, commit 21dd8be, same layout)
+reads::
+
+    SIGNOFF OPEN pcd_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check comparing its figures with ``runs/signoff.csv``
+(25 of 25). The IR drop
 lies in the 10 um channel between the slices, where this pass places hub
 cells and clock gates. Binned over 25 um squares from sign-off's voltage
 map, the drop is 26 to 28 mV along the channel's two rows from the die edge

@@ -27,7 +27,8 @@ setup and hold at sign-off at every corner and mode, and passes the clock,
 LVS, equivalence and gate-level checks, while IR drop (3.99% on VDD, limit
 2%) and data slew on 31 pins (worst 320 ps, limit 250) stay open
 (runs: Clock plan, Top pass 6). DRC in
-the sampled windows and the levels check pass as well. Of the project's own
+the sampled windows and the levels check pass as well, and sign-off reads
+SIGNOFF OPEN with 28 checks passed and those two open. Of the project's own
 checks on the top, scan shift, the round trip, the idle ratio (7.07%), cell
 mix and flat timing in the functional mode pass, while flat timing in the
 shift mode (hold -17.0 ps at FF from an APB input) and the clock-slew check
