@@ -447,12 +447,18 @@ roundtrip-netlist-fault:
 # Everything from a clean checkout to GDS, the hand-off views, sign-off at
 # both levels and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
+# The slice's sign-off runs while the top is built.
 own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew \
   roundtrip-netlist
-signoff: handoff
+.PHONY: signoff-slice signoff-top
+signoff-slice: $(HANDOFF_SLICE)
+	$(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_slice.toml --out build/signoff/pcd_slice
+signoff-top: $(HANDOFF_TOP)
+	$(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_top.toml --out build/signoff/pcd_top
+signoff:
 	@status=0; \
-	  $(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_slice.toml --out build/signoff/pcd_slice || status=1; \
-	  $(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_top.toml --out build/signoff/pcd_top || status=1; \
+	  $(MAKE) -k -j 2 --no-print-directory signoff-slice signoff-top || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; \
 	  $(MAKE) -k own-checks || status=1; \
 	  exit $$status
 

@@ -332,6 +332,79 @@ set units [lsort -unique [lmap inst [$block getInsts] {
 set lead [expr {[mean_clock_arrival core_clk slow] - [slice_registers slow] - 10.0}]
 puts "cts: [advance_units $units $lead $clock_root] late clock gates and leaves moved up"
 
+# Slow clock nets
+# A net whose loads lie in several directions can be over the slew limit
+# with each load within the wire limit. In pass 6 the tree's four
+# second-level nets drove 11 to 19 repeaters, leaf buffers and gates up to
+# 40 um away and read 64 to 78 ps at SS after extraction. The loads in the
+# far half of such a net take a buffer halfway to them. Placement estimates
+# read those nets 15 to 20 ps high, and 50 ps on them leaves room for the
+# wires that routing lengthens. Nets that reach a slice or an SRAM keep
+# their loads, since those pins are balanced on their own.
+proc split_slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set queue [list [[$block findBTerm clk] getNet]]
+  set seen {}
+  set plan {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set loads {}
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} { set macro 1 }
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $macro || ![llength $loads]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $limit} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $far / 2} continue
+      lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2.0 / $dbu}]
+    lappend plan [list [$net getName] $moved $x $y $worst]
+  }
+  foreach entry $plan {
+    lassign $entry name moved x y worst
+    puts [format "cts: %s at %.1f ps, %d loads to a buffer at (%.1f, %.1f) um" $name $worst [llength $moved] $x $y]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $moved] -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split_net
+  }
+  estimate_parasitics -placement
+  return [llength $plan]
+}
+
+puts "cts: [split_slow_clock_nets 50.0] slow clock nets split ahead of the trim"
+
 # Final trim
 # The top's leaves are trimmed to a window below their mean, and never below
 # the slices' register mean less 5 ps, so that the two levels' means meet
@@ -374,6 +447,8 @@ hang_srams $sram_clocks
 # clock gate of those units, or a register where it has none, moves up the
 # tree as above.
 puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] clock gates and registers moved up"
+
+puts "cts: [split_slow_clock_nets 50.0] slow clock nets split after the moves"
 
 # Slice clock pins
 # A slice whose registers still clock more than the window before the top's

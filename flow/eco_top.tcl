@@ -1,3 +1,94 @@
 # Top ECO edits, with the top's legalizing window
 source [file dirname [info script]]/top_legalize.tcl
+
+# Slow loads
+# repair_design finds a net's slew on the extracted wires but buffers it on
+# the net's Steiner estimate, so a net that the router took the long way
+# round stays over the limit. In pass 6 the second round found 15 such nets
+# and changed none, and 31 pins were over at sign-off. The loads in the far
+# half of a net with a load over the margin take a buffer halfway to them.
+proc load_xy {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    lassign [$term getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+    set box [[$term getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_pin {term} {
+  if {[string match *dbBTerm* $term]} { return [get_ports [$term getName]] }
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+
+proc split_slow_loads {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock {}
+  foreach net [clock_nets] { dict set clock [$net getName] 1 }
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $clock [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend loads $bterm }
+    }
+    if {![llength $loads]} continue
+    lassign [load_xy $driver] driver_x driver_y
+    set far 0
+    set distances {}
+    foreach load $loads {
+      lassign [load_xy $load] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      lappend distances $distance
+      set far [expr {max($far, $distance)}]
+    }
+    if {$far < 20 * $dbu} continue
+    set slow 0
+    foreach load $loads {
+      set pin [load_pin $load]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+        set slow 1
+        break
+      }
+    }
+    if {!$slow} continue
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads distance $distances {
+      if {$distance < $far / 2} continue
+      lappend moved $load
+      lassign [load_xy $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2.0 / $dbu}]
+    lappend splits [list [$net getName] $moved $x $y]
+  }
+
+  set round [expr {[info exists ::env(ECO_FROM)] ? "second" : "first"}]
+  set index 0
+  foreach split $splits {
+    lassign $split name moved x y
+    incr index
+    puts [format "eco: %s, %d loads to a buffer at (%.1f, %.1f) um" $name [llength $moved] $x $y]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins [lmap load $moved { load_pin $load }] \
+      -location [list $x $y] -buffer_name slew_split_${round}_$index -net_name slew_split_${round}_net$index
+  }
+  return [llength $splits]
+}
+
+# The ECO's slew repair is followed by the split, within 10% of the limit
+# for the wires that the reroute lengthens.
+rename repair_design repair_design_alone
+proc repair_design {args} {
+  repair_design_alone {*}$args
+  puts "eco: [split_slow_loads 225.0 BUFx4f_ASAP7_75t_L] nets split"
+}
 source [file dirname [info script]]/eco.tcl

@@ -30,11 +30,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: M7 lands on their M6 supply pins
-# The spine's M5 and M6 straps stop 2 um short of a slice, or a strap on the
-# track of a slice's M6 pin leaves the router no way in (DRT-0073 on
-# cfg_beta[1] of all four slices with a 0.5 um halo).
+# The spine's M5 and M6 straps stop 2 um short of a slice's port edge, or a
+# strap on the track of a slice's M6 pin leaves the router no way in
+# (DRT-0073 on cfg_beta[1] of all four slices with a 0.5 um halo). The north
+# and south edges have no pins, and the channel's M5 straps run to 0.3 um of
+# them: with 2 um there, the channel's outer rows were fed only along their
+# rails from the spine, and dropped 28 mV (pass 6).
 define_pdn_grid -name slice -macro -cells pcd_slice -voltage_domains CORE \
-  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY MX R180} -halo {2.0 0.3 2.0 0.3}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 
 # Queue SRAMs: M5 lands on their M4 rails
