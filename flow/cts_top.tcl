@@ -336,18 +336,74 @@ puts "cts: [advance_units $units $lead $clock_root] late clock gates and leaves 
 # A net whose loads lie in several directions can be over the slew limit
 # with each load within the wire limit. In pass 6 the tree's four
 # second-level nets drove 11 to 19 repeaters, leaf buffers and gates up to
-# 40 um away and read 64 to 78 ps at SS after extraction. The loads in the
-# far half of such a net take a buffer halfway to them. Placement estimates
-# read those nets 15 to 20 ps high, and 50 ps on them leaves room for the
-# wires that routing lengthens. Nets that reach a slice or an SRAM keep
-# their loads, since those pins are balanced on their own.
+# 40 um away and read 64 to 78 ps at SS after extraction. The loads of such
+# a net are grouped by location, about six to a group, and each group takes
+# a buffer at its centre, or halfway to it where there is one group. Moving
+# only the far half of the loads left the new net as spread as the old one
+# (a placement trial). Where one group lies beside its driver, the driver,
+# such as a trim buffer on a few BUFx16f inputs, is one size too small and
+# takes the next. Placement estimates read those nets 15 to 20 ps high,
+# and 50 ps on them leaves room for the wires that routing lengthens. Nets
+# that reach a slice or an SRAM keep their loads, since those pins are
+# balanced on their own.
+proc load_groups {points count} {
+  set centres [list [lindex $points 0]]
+  while {[llength $centres] < $count} {
+    set best ""
+    set best_distance -1
+    foreach point $points {
+      set nearest ""
+      foreach centre $centres {
+        set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > $best_distance} {
+        set best_distance $nearest
+        set best $point
+      }
+    }
+    lappend centres $best
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      set choice 0
+      set nearest ""
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set choice $index
+        }
+        incr index
+      }
+      lset groups $choice [concat [lindex $groups $choice] [list $point]]
+    }
+    set centres [lmap group $groups {
+      if {![llength $group]} continue
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    }]
+    set count [llength $centres]
+  }
+  return [lmap group $groups { if {![llength $group]} continue; set group }]
+}
+
 proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
+  sta::find_delays
   set queue [list [[$block findBTerm clk] getNet]]
   set seen {}
   set plan {}
+  set resized {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
     if {[dict exists $seen [$net getName]]} continue
@@ -368,31 +424,54 @@ proc split_slow_clock_nets {limit} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || $macro || ![llength $loads]} continue
     set worst 0.0
+    set points {}
     foreach iterm $loads {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
     }
     if {$worst <= $limit} continue
     lassign [$driver getAvgXY] found driver_x driver_y
-    set far 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set driver_x [expr {$driver_x / double($dbu)}]
+    set driver_y [expr {$driver_y / double($dbu)}]
+    set groups [load_groups $points [expr {max(1, ([llength $points] + 5) / 6)}]]
+    if {[llength $groups] == 1} {
+      set group [lindex $groups 0]
+      set x [tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]]
+      set y [tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]]
+      set distance [expr {abs($x / [llength $group] - $driver_x) + abs($y / [llength $group] - $driver_y)}]
+      set cell [[[$driver getInst] getMaster] getName]
+      set sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f}
+      set size [lsearch -exact $sizes [lindex [split $cell _] 0]]
+      if {$distance < 10.0 && $size >= 0 && $size < [llength $sizes] - 1} {
+        lappend resized [list [$driver getInst] [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_SL $worst]
+        continue
+      }
     }
-    set moved {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) < $far / 2} continue
-      lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach point $group {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {[llength $groups] == 1} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+      lappend plan [list [$net getName] [lmap point $group { lindex $point 2 }] $x $y $worst]
     }
-    set x [expr {($driver_x + $sum_x / [llength $moved]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $moved]) / 2.0 / $dbu}]
-    lappend plan [list [$net getName] $moved $x $y $worst]
   }
+  foreach entry $resized {
+    lassign $entry inst cell worst
+    puts [format "cts: %s at %.1f ps, its driver %s to %s" [[[$inst findITerm Y] getNet] getName] $worst [$inst getName] $cell]
+    replace_cell [get_cells [$inst getName]] $cell
+  }
+  estimate_parasitics -placement
   foreach entry $plan {
     lassign $entry name moved x y worst
     puts [format "cts: %s at %.1f ps, %d loads to a buffer at (%.1f, %.1f) um" $name $worst [llength $moved] $x $y]
@@ -400,10 +479,10 @@ proc split_slow_clock_nets {limit} {
       -buffer_name clock_split -net_name clock_split_net
   }
   estimate_parasitics -placement
-  return [llength $plan]
+  return [expr {[llength $plan] + [llength $resized]}]
 }
 
-puts "cts: [split_slow_clock_nets 50.0] slow clock nets split ahead of the trim"
+puts "cts: [split_slow_clock_nets 50.0] clock buffers for slow nets ahead of the trim"
 
 # Final trim
 # The top's leaves are trimmed to a window below their mean, and never below
@@ -448,7 +527,7 @@ hang_srams $sram_clocks
 # tree as above.
 puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] clock gates and registers moved up"
 
-puts "cts: [split_slow_clock_nets 50.0] slow clock nets split after the moves"
+puts "cts: [split_slow_clock_nets 50.0] clock buffers for slow nets after the moves"
 
 # Slice clock pins
 # A slice whose registers still clock more than the window before the top's
