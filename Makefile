@@ -382,6 +382,18 @@ flat-timing:
 	@if scripts/flat_timing.sh --bad-spef $(CHECK_TOP_NET) $(CHECK_SLICE_NET) > build/flat_timing_bad.log 2>&1; then \
 	  echo "flat timing passed SPEF files without nets"; exit 1; fi
 
+# Port budgets of the slice boundary on both levels' final layouts, after flat timing
+.PHONY: port-budgets port-budgets-fault
+port-budgets: flat-timing
+	scripts/port_budgets.sh $(CHECK_SLICE_NET) $(SLICE_SPEF_DIR) build/flat_timing
+
+# The table must fail on a flat run that gave no figures.
+port-budgets-fault: flat-timing
+	@if PORT_BUDGETS_OUT=build/port_budgets_bad scripts/port_budgets.sh $(CHECK_SLICE_NET) $(SLICE_SPEF_DIR) build/flat_timing_bad \
+	    > build/port_budgets_bad.log 2>&1; then \
+	  echo "the port budgets passed a flat run without figures"; exit 1; fi
+	@grep "BUDGET FAIL: no setup figure for inputs" build/port_budgets_bad.log
+
 idle-ratio:
 	scripts/idle_ratio.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET) $(TOP_SPEF_DIR)/TT.spef $(SLICE_SPEF_DIR)/TT.spef
 	@if scripts/idle_ratio.sh --idle-on-workload $(CHECK_TOP_NET) $(CHECK_SLICE_NET) > build/idle_ratio_on_workload.log 2>&1; then \
@@ -448,8 +460,8 @@ roundtrip-netlist-fault:
 # both levels and the project's own checks. Every part runs, and the target
 # fails at the end if any part failed.
 # The slice's sign-off runs while the top is built.
-own-checks: model-check sim-check scan-shift flat-timing idle-ratio cell-mix clock-figures clock-slew \
-  roundtrip-netlist
+own-checks: model-check sim-check scan-shift flat-timing port-budgets port-budgets-fault idle-ratio cell-mix \
+  clock-figures clock-slew roundtrip-netlist
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(HANDOFF_SLICE)
 	$(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_slice.toml --out build/signoff/pcd_slice

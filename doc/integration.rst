@@ -142,6 +142,76 @@ Slice boundary
 --------------
 
 Inside the block, ``pcd_slice`` is one hardened partition placed four times.
+Its outline is 104.328 x 135.54 um, and all 733 signal pins lie on its east
+edge in R0, one M6 track apart (0.128 um), between 1.984 um and 95.68 um
+from its south edge. Its supply pins are 26 M6 straps each of ``VDD`` and
+``VSS`` across the slice, which the top reaches from M7. Along the port edge,
+from the south end, the pins come in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from the south edge (um)
+     - pins
+   * - 1.984 to 2.368
+     - ``clk``, ``res_valid``, ``res_context``, ``psum_valid``
+   * - 2.496 to 67.904
+     - ``res_data`` and ``psum_data`` in eight alternating groups of 24 and
+       40 bits, lowest bits first
+   * - 68.032 to 85.568
+     - ``ld_valid``, ``ld_bank``, ``ld_addr[7:0]``, ``ld_data[127:0]``
+   * - 85.696 to 89.792
+     - ``sign_valid``, ``sign_data[31:0]``
+   * - 89.92 to 93.376
+     - ``rst_n``, ``clk_en``, ``ctl_valid``, ``ctl_context``, ``ctl_pass``,
+       ``ctl_first``, ``ctl_last``, ``ctl_bank``, ``ctl_set[3:0]``,
+       ``cfg_tau[7:0]``, ``cfg_beta[7:0]``
+   * - 93.504 to 95.68
+     - ``scan_en``, ``test_mode``, then ``scan_in`` and ``scan_out``
+       alternating, bit 0 first
+
+The four instances are mirrored so that every port edge faces the spine and
+every slice's clock and hub end lies next to the die's horizontal centre
+line, where the hub and the clock root are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - origin (um)
+     - orientation
+     - port edge
+     - pin order along the port edge
+   * - ``u_slice0``
+     - north-west
+     - 0.54, 146.048
+     - R0
+     - east
+     - as above, ``clk`` at the south end
+   * - ``u_slice1``
+     - north-east
+     - 144.882, 146.048
+     - MY
+     - west
+     - as above, ``clk`` at the south end
+   * - ``u_slice2``
+     - south-west
+     - 0.54, 0.556
+     - MX
+     - east
+     - reversed, ``clk`` at the north end
+   * - ``u_slice3``
+     - south-east
+     - 144.882, 0.556
+     - R180
+     - west
+     - reversed, ``clk`` at the north end
+
+Each slice stands where its pins meet the top's M6 tracks. A north slice's
+origin is a multiple of 0.064 um in y, and a mirrored south slice is placed
+so that its top edge lies 0.032 um past one.
+
 A top that places it must keep to the budgets below at its pins. Every delay
 counts from the mean clock arrival at the slice's registers. A maximum
 outside is what the top's register, its wire and the losses across the

@@ -123,3 +123,32 @@ foreach check {setup hold} {
   }
 }
 close $summary
+
+# Worst slack through each port group of the slice boundary, for the table
+# of port budgets
+set groups [dict create \
+  inputs {ctl_* cfg_* ld_* rst_n clk_en} \
+  residuals {res_*} \
+  outputs {psum_* sign_*} \
+  scan_in {scan_in*} \
+  scan_out {scan_out*}]
+set file [open $out.groups.txt w]
+dict for {group patterns} $groups {
+  set pins {}
+  foreach slice $slices {
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet [get_full_name $slice]/$pattern]
+    }
+  }
+  if {![llength $pins]} { error "FLAT FAIL: no slice pins in group $group" }
+  foreach check {setup hold} {
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      puts $file "FLAT GROUP $mode $corner $check $group none"
+      continue
+    }
+    puts $file [format "FLAT GROUP %s %s %s %s %.1f ps" $mode $corner $check $group [expr {[[lindex $paths 0] slack] * 1e12}]]
+  }
+}
+close $file
