@@ -8,3 +8,20 @@ rename detailed_placement detailed_placement_in_window
 proc detailed_placement {args} {
   detailed_placement_in_window -max_displacement {100 50} {*}$args
 }
+
+# Incremental global routing legalizes the resizer's new buffers with the
+# default window. The resizer places a long net's buffers along its global
+# route, which may cross a slice on M7. In a trial two wire buffers found no
+# site in the default window (DPL-0036), and one of them none within 100 um
+# across and 50 um up or down either. The buffers are then legalized in a
+# window that reaches the spine or the channel from any point of a slice,
+# and the repair goes on from where it stopped.
+rename repair_design repair_design_in_default_window
+proc repair_design {args} {
+  if {[catch {repair_design_in_default_window {*}$args} message]} {
+    if {![string match *DPL-0036* $message]} { error $message }
+    puts "repair_design: buffers without a site in the default window, legalized in a wider one"
+    detailed_placement_in_window -max_displacement {120 140}
+    repair_design_in_default_window {*}$args
+  }
+}
