@@ -37,9 +37,12 @@ tools.
      - the sign-off constraints of each mode
 
 The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram_256x128``
-models, so every figure that rests on them is an estimate. Area, power, clock
-insertion delays and timing margins are given in the run records once they
-are measured.
+models, with an abstract layout and a typical-corner timing view only. Every
+figure that rests on them is therefore an estimate: the timing of paths
+into and out of the SRAMs (taken with a 10% derate at every corner), their
+clock pins' arrivals, the power and the IR drop. The top's timing of the
+slices rests on the slices' timing views, and flat timing of both netlists
+checks it again.
 
 Clocks and resets
 -----------------
@@ -119,11 +122,17 @@ layers are those of the LEF.
 
 The standard cells and every SRAM share one supply pair, ``VDD`` and ``VSS``.
 The block's mesh is on M8 and M9 and is tied down to the slices' M6 power pins
-through M7 stubs. Its straps are the block's power pins, and the chip grid
-must connect to them. The block routes signals on M1 to M7 and power on M8
-and M9, so no chip wiring can cross it. The static drop inside the block is
-budgeted from its power pins (INUYAMA-PCD specification, Floorplan, Top), and
-the drop of the chip grid up to those pins comes on top of it.
+through M7 stubs. Its M9 straps, 1.6 um wide on a 10.8 um pitch across the
+whole die, are the block's power pins, and the chip grid must connect to
+them. The block routes signals on M1 to M7 and power on M8 and M9, so no
+chip wiring can cross it. The static drop inside the block is budgeted from
+its power pins (INUYAMA-PCD specification, Floorplan, Top), and the drop of
+the chip grid up to those pins comes on top of it. At sign-off of release
+1.0, with ideal supplies at the points that each level's configuration
+names for every rail (475 for the slice, and 396 for the block, six on the
+strap under each of 66 bumps), the slice alone drops 0.45% and the whole block
+1.26% on VDD and 1.37% on VSS, at the typical corner and the workload's power (170.0 mW for
+the block).
 
 Test
 ----
@@ -263,8 +272,8 @@ the trunk. The common delay is set when the tree is built, so that the top's
 registers reach the slices' registers, and the top's leaves are then trimmed
 to no earlier than the slices' register mean less 5 ps.
 
-In the final layouts of slice run 10 and top pass 6, on the flow's own
-extraction, the arrivals are:
+In the final layouts of release 1.0, on the flow's own extraction, the
+arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -273,23 +282,60 @@ extraction, the arrivals are:
      - SS (ps)
      - FF (ps)
    * - slice ``clk`` pins, after the top's port
-     - 169.0
-     - 115.9
+     - 163.7 to 165.4
+     - 112.4 to 113.9
    * - slice registers, after the slice's pin
-     - 266.2 to 326.8 (mean 301.7)
-     - 176.4 to 215.2 (mean 198.1)
+     - 266.1 to 324.6 (mean 301.1)
+     - 176.4 to 213.5 (mean 197.6)
    * - top registers, after the port
-     - 427.7 to 494.3 (mean 451.6)
-     - 284.2 to 330.2 (mean 299.3)
+     - 423.5 to 487.3 (mean 452.2)
+     - 281.5 to 319.8 (mean 299.3)
 
 The slice's timing views carry the mean insertion delay at each corner
-(292.5 ps at SS, 233.0 ps at TT and 202.9 ps at FF, written beside the
+(292.0 ps at SS, 232.5 ps at TT and 202.4 ps at FF, written beside the
 views in the slice's build folder as ``pcd_slice_insertion_slow.txt`` and
 likewise for typical and fast), and the views have no driver on ``clk``.
 The uncommon clock paths of the boundary are therefore about 280 to 330 ps
-at SS on each side. Flat timing of both final netlists with sign-off's
-extraction passes the boundary in the functional mode at SS and FF (hold
-+41.7 ps at SS and +9.1 ps at FF, ``psum_data`` into the hub).
+at SS on each side.
+
+The measured figure of each port group is its worst slack: with the slice
+alone against its budgets (sign-off's extraction of the slice), and through
+the group's pins in flat timing of both final netlists (sign-off's
+extraction of each level). ``make port-budgets`` writes the table and fails
+on a missing or negative figure. Setup is at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside, inside, minimum
+     - slice alone, setup and hold (ps)
+     - flat, setup and hold (ps)
+   * - ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en`` (in)
+     - 550 ps, 311 ps, -5 ps
+     - +18.7, +13.2
+     - +210.4, +39.0
+   * - ``res_valid``, ``res_context``, ``res_data`` (in)
+     - 450 ps, 411 ps, -5 ps
+     - +78.5, +11.8
+     - +348.4, +49.5
+   * - ``psum_*``, ``sign_*`` (out)
+     - 500 ps, 361 ps, -45 ps
+     - +96.4, +14.7
+     - +199.5, +9.1
+   * - ``scan_in[7:0]`` (in, shift)
+     - 5.0 ns, 4.97 ns, -25 ps
+     - +4,629.8, +25.0
+     - +4,891.8, +61.7
+   * - ``scan_out[7:0]`` (out, shift)
+     - 5.0 ns, 4.97 ns, -35 ps
+     - +4,741.4, +21.7
+     - +4,986.9, +93.7
+
+The figures are from release 1.0, the flat ones from the same run of flat
+timing whose functional-mode setup misses by 7.7 ps inside the top (run
+records, Release 1.0). The slice's sign-off configuration carries the same
+budgets as its constraints.
 
 Rules for the chip
 ------------------

@@ -153,7 +153,7 @@ Known weaknesses
 ----------------
 
 - Six mutants survive the bench at the top, which catches 28 of 30 and 16
-  of 20 (run records, Bench and mutants). Two of them change only power (a
+  of 20 (run records, Bench and mutants, and Release 1.0). Two of them change only power (a
   slice clock that never stops), and no port test can see them.
 - The slice misses its release bar. At a release only the slice's main
   bench counts, which is the top's bench with the slice where it stands, and
@@ -186,28 +186,24 @@ Checks on the layout
 --------------------
 
 Sign-off runs the bench on the synthesized and the final netlists (24 runs
-at each level, all passing on slice run 5 and on the final top) and
-measures coverage (100% of lines and branches at the slice). Those runs
-predate the reset runs' power-up at the minimum lengths and the step unit's
-second stage, so the gate-level runs from random starts have not been
-repeated since. The project's
-own checks on the layout are the scan shift simulation through every chain
-(``make scan-shift``), flat timing across both levels with each level's
-extracted parasitics (``make flat-timing``), the idle-power ratio (``make
-idle-ratio``), the threshold-voltage mix and utilization (``make
-cell-mix``), and the floorplan check on placed levels (``make
-check-floorplan``). On the final netlists of slice run 5 and of the top
-(third pass, finished without its ECO) the scan shift passes through all 8
-and 48 chains, the idle ratio is 5.91% (runs, Idle power), and flat timing
-misses setup by 135.5 ps and hold by 99.6 ps at SS and 87.1 ps at FF
-(runs, Top back end).
+at each level) and measures coverage, and in the release 1.0 build both
+levels pass both checks (100% of lines and branches at the slice, 99.5% and
+99.1% at the top). The project's own checks on the layout are the scan
+shift simulation through every chain (``make scan-shift``), flat timing
+across both levels with each level's extracted parasitics (``make
+flat-timing``), the port-budget table (``make port-budgets``), the
+idle-power ratio (``make idle-ratio``), the threshold-voltage mix and
+utilization (``make cell-mix``), the clock-tree slew at every tree pin
+(``make clock-slew``), the round trip on the final netlists (``make
+roundtrip-netlist``) and the floorplan check on placed levels (``make
+check-floorplan``). Their results on release 1.0 are in the run records
+(runs, Release 1.0, Own checks).
 
 Flat timing runs in OpenSTA, which passes no rising edge through a clock
-gate whose enable is tied high. It therefore leaves untimed the channel
-loader's 54 registers behind three such gates, as the flow does, while
-sign-off times them and finds the top's worst hold path there (-139.9 ps at
-SS). Its worst hold figure is thus milder than sign-off's; this is a known
-weakness of the check and is not corrected in it.
+gate whose enable or test enable is held at 1. A shift session therefore
+reads the shift constraints without their case analysis, so that every
+register has a clock when the port budgets are set, and times the shift
+paths with ``scan_en`` and ``test_mode`` free.
 
 The GDS stream checks that each slice's outline starts where the DEF
 places it, after a relative LEF path had left the mirrored slices 104 um

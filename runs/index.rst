@@ -285,6 +285,24 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows)
      - 4,860
+   * - `Release 1.0`_, slice, sign-off
+     - slice
+     - final
+     - +19.1
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (36 of 154 windows)
+     - 5,321
+   * - `Release 1.0`_, top, sign-off
+     - top
+     - final
+     - -7.7
+     - -38.1
+     - +9.9 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,850
 
 The records:
 
@@ -298,6 +316,7 @@ The records:
 - `RTL freeze`_
 - `Idle power`_
 - `Clock plan`_
+- `Release 1.0`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -309,3 +328,4 @@ The records:
 .. _RTL freeze: rtl_freeze.rst
 .. _Idle power: idle_power.rst
 .. _Clock plan: clock_plan.rst
+.. _Release 1.0: release.rst

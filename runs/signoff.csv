@@ -8,18 +8,18 @@ pcd_slice,bench_idle_start_ns,2606.28
 pcd_slice,bench_lanes,4
 pcd_slice,bench_workload_end_ns,23340.6
 pcd_slice,bench_workload_start_ns,5154.4
-pcd_slice,cell_area_um2,5319.96
+pcd_slice,cell_area_um2,5320.66
 pcd_slice,core_area_um2,13882.7
 pcd_slice,die_area_um2,14140.6
 pcd_slice,excepted_endpoints,16
 pcd_slice,exceptions,6
-pcd_slice,hold_slack_ns,0.009677
+pcd_slice,hold_slack_ns,0.009461
 pcd_slice,period_ns,0.888
-pcd_slice,power_mw,38.303
-pcd_slice,setup_slack_ns,0.019761
+pcd_slice,power_mw,38.3036
+pcd_slice,setup_slack_ns,0.019091
 pcd_slice,synth_cells,39580
 pcd_slice,timed_endpoints,12117
-pcd_slice,wire_length_um,195110
+pcd_slice,wire_length_um,195146
 pcd_top,bench_commit_after_reset_apb_cycles,56
 pcd_top,bench_commit_apb_cycles,9
 pcd_top,bench_cycles_per_vector,512
@@ -29,17 +29,17 @@ pcd_top,bench_idle_start_ns,2606.28
 pcd_top,bench_lanes,4
 pcd_top,bench_workload_end_ns,23340.6
 pcd_top,bench_workload_start_ns,5154.4
-pcd_top,cell_area_um2,4860.46
+pcd_top,cell_area_um2,4849.73
 pcd_top,core_area_um2,69893.7
 pcd_top,die_area_um2,70467
 pcd_top,excepted_endpoints,264
 pcd_top,exceptions,12
-pcd_top,hold_slack_ns,0.007709
+pcd_top,hold_slack_ns,0.009871
 pcd_top,lane_cycles_per_vector,2048
 pcd_top,max_delays_ns,0.888
 pcd_top,period_ns,0.888
-pcd_top,power_mw,169.968
-pcd_top,setup_slack_ns,0.020634
+pcd_top,power_mw,169.959
+pcd_top,setup_slack_ns,-0.007744
 pcd_top,synth_cells,20239
-pcd_top,timed_endpoints,29670
-pcd_top,wire_length_um,360605
+pcd_top,timed_endpoints,29692
+pcd_top,wire_length_um,354572

@@ -10,54 +10,83 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the final top of its sixth pass with the slices of run
-10 inside their outlines (queue SRAMs at the spine's ends, the hub between
-the slices' hub ends); `make picture` draws both levels from their final
-layouts.
+The picture shows the final top of release 1.0 with its four slices inside
+their outlines (queue SRAMs at the spine's ends, the hub between the slices'
+hub ends, the slices' port edges facing the spine); `make picture` draws
+both levels from their final layouts.
 
-The slice passes sign-off. Its tenth run, with long clock wires cut under
-35 um and each SRAM's clock buffer beside its pin, gives SIGNOFF PASS with
-27 checks passed (the lock check, which has nothing to compare in a
-worktree, passes in the project folder), and the project's clock-slew,
-scan-shift and cell-mix checks pass on it (runs: Clock plan, Slice run 10).
-The top's sixth pass, on slice run 10's views, rebuilt the top's clock tree
-without the tree builder's latency balancing and with a common delay to the
-slices' registers, and takes its ECO in two rounds. Its final layout meets
-setup and hold at sign-off at every corner and mode, and passes the clock,
-LVS, equivalence and gate-level checks, while IR drop (3.99% on VDD, limit
-2%) and data slew on 31 pins (worst 320 ps, limit 250) stay open
-(runs: Clock plan, Top pass 6). DRC in
-the sampled windows and the levels check pass as well, and sign-off reads
-SIGNOFF OPEN with 28 checks passed and those two open. Of the project's own
-checks on the top, scan shift, the round trip, the idle ratio (7.07%), cell
-mix and flat timing in the functional mode pass, while flat timing in the
-shift mode (hold -17.0 ps at FF from an APB input) and the clock-slew check
-(23 tree pins over 60 ps, worst 77.7 ps) fail.
-The RTL is frozen at the step unit's change (runs: RTL freeze). The design
-is **not signed off**: `signoff/pending` lists every open item with its
-figure and cause.
+## Release 1.0
+
+Release 1.0 is built from commit 698e1e9 by one `make signoff` in a clone of
+the project with an empty build folder and the thread count fixed at 8. The
+slice's stages up to detailed routing ran at the clone's first commit,
+84967d8, and make's content stamps kept them, and its ECO ran again at
+698e1e9 and wrote the same database; the build's course is in the run
+records (runs: Release 1.0).
+
+The slice is signed off: SIGNOFF PASS pcd_slice with 28 checks passed. The
+top is not. Its sign-off reads setup -7.7 ps at SS on 11 of 14,649
+endpoints in the hub, and clock slew of 64.9 ps at TT on three register clock
+pins against 60 ps, while hold, IR drop, data slew, DRC, LVS, equivalence,
+gate-level simulation, power, coverage and mutants pass.
+The full sign-off run of the top read SIGNOFF FAIL with 25 checks passed.
+Besides slack and clocks, its pending rows for IR drop and data slew, which
+now pass (1.26% and 223.6 ps), were stale and failed their checks. With
+those rows removed, the four checks concerned read PASS for IR drop and data
+slew and OPEN for slack and clocks. Of the project's own checks, scan shift, the port budgets, the idle ratio
+(7.25%), cell mix and the round trip pass, and flat timing (the same
+-7.7 ps setup path; the shift mode now passes) and the top's clock-slew
+check (8 tree pins over 60 ps, worst 113.3 ps) fail. At a release, the
+slice misses only its mutant bar (25 of 30 caught by the top's bench, 26
+needed), and the top fails on its two open items and on the two stale rows
+(runs: Release 1.0, Release runs).
+
+The design is therefore **not signed off**. `signoff/pending` lists every
+open item with its figure and cause.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.8 ps at SS, hold +9.7 ps at FF (run 10, signed off); top: setup +20.6 ps at SS, hold +7.7 ps at FF (pass 6, sign-off slack passes) | runs: Clock plan, Slice run 10; Top pass 6 |
-| top clock | slices' registers with the top's registers | pass 6 final: top 427.7 to 494.3 ps at SS (mean 451.6, skew 66.6), slices' registers at about 461.5 ps; sign-off clocks pass: port skew 42.7 ps (limit 44.4), clock slew 59.7 ps at the registers (limit 60); own clock-slew check: 23 tree pins over 60 ps (worst 77.7 ps) | runs: Clock plan, Top pass 6 |
-| throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 | bench run `workload` |
-| lanes | 4 to 8 | 4 | runs: Trial synthesis |
-| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four, on the RTL and on pass 6's final netlists | `tests/roundtrip`, `make roundtrip-netlist` |
-| slice cells (estimate) | 27,000 | 38,821 synthesized at the trial, 39,580 with the step unit's second stage | runs: Trial synthesis; RTL freeze |
-| top cells (estimate) | 11,000 | 20,114 synthesized | runs: Trial synthesis |
-| placed cells (estimate) | about 119,000 | about 175,000 synthesized, with four slices | runs: Trial synthesis |
-| slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um | runs: RTL freeze |
-| die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um | runs: RTL freeze |
-| SLVT share | at most 35% of cells | slice 7.1% (run 10), top 8.8% (pass 6) | `make cell-mix` |
-| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | sign-off clocks check passes (run 10): registers at a mean of 301.7 ps at SS with 60.6 ps skew (run 5: 475), port skew 35.5 ps (limit 44.4); own clock-slew check passes, worst tree pin 54.7 ps at SS | runs: Clock plan, Slice run 10 |
-| scan chains | at most about 500 flops | 325 (slice), 416 (top) | `make check-floorplan` |
-| scan shift | every chain shifts through | slice: 8 chains (final netlist of run 10); top: 48 chains (pass 6's final netlist) | `make scan-shift` |
-| idle power | at most 15% of full load | 7.07% (4.83 of 68.31 mW, top pass 6 final, TT extraction, netlist activity) | `make idle-ratio`; runs: Clock plan, Top pass 6 |
-| static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW (run 10); top 3.99% on VDD at 170.0 mW (pass 6, open) | sign-off ir; runs: Clock plan, Slice run 10; Top pass 6 |
-| coverage | at least 90% of lines and branches | 100% and 100% (slice, run 10); 99.5% and 99.1% (top, pass 6) | sign-off coverage |
+All figures are from release 1.0 (commit 698e1e9, runs: Release 1.0)
+unless another run is named.
+
+| target | specification | measured |
+|---|---|---|
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.1 ps at SS, hold +9.5 ps at FF (signed off); top: setup -7.7 ps at SS (11 endpoints, open), hold +10.8 ps at FF |
+| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 423.5 to 487.3 ps at SS (mean 452.2 ps, skew 63.8 ps), slices' registers at 301.1 ps after pins at 163.7 to 165.4 ps; port skew 28.7 ps (limit 44.4 ps); clock slew at the registers 64.9 ps at TT on 3 pins (open) |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 266.1 to 324.6 ps at SS (mean 301.1 ps, skew 58.5 ps), port skew 35.0 ps; own clock-slew check passes (worst tree pin 54.6 ps at SS); the top's fails on 8 tree pins (worst 113.3 ps at SS, behind two ICGx2 split gates) |
+| throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
+| lanes | 4 to 8 | 4 (runs: Trial synthesis) |
+| hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +18.7 ps (inputs, setup), worst flat margin +9.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| slice cells (estimate) | 27,000 | 39,580 synthesized |
+| top cells (estimate) | 11,000 | 20,239 synthesized |
+| placed cells (estimate) | about 119,000 | about 178,600 synthesized, with four slices |
+| slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um (runs: RTL freeze) |
+| die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um |
+| SLVT share | at most 35% of cells | slice 7.1%, top 9.4% |
+| scan chains | at most about 500 flops | 325 (slice), 416 (top) |
+| scan shift | every chain shifts through | slice: 8 chains; top: 48 chains, on the final netlists |
+| idle power | at most 15% of full load | 7.25% (4.96 of 68.46 mW at TT, netlist activity, sign-off's extraction) |
+| static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.26% on VDD and 1.37% on VSS at 170.0 mW at TT |
+| coverage | at least 90% of lines and branches | slice 100% and 100%; top 99.5% and 99.1% |
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final databases
+into `build/handoff/LEVEL/`, with no step by hand, and `make signoff` writes
+them too:
+
+| view | files |
+|---|---|
+| GDS | `LEVEL.gds`, the slices and SRAMs merged in at the top |
+| LEF | `LEVEL.lef`, outline, pins and obstructions |
+| Liberty | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib`, one corner a session, from constraints without a driving cell, with the mean insertion delay of each corner in `LEVEL_insertion_CORNER.txt` |
+| netlist | `LEVEL.v`, the final gate-level Verilog |
+| SPEF | `LEVEL.spef`, from the kit's one set of extraction rules, which serves the SS, TT and FF corners alike |
+| SDC | `LEVEL_func.sdc` and `LEVEL_shift.sdc`, the constraints of each mode as the final layout reads them |
+
+None of them is committed. The integration notes (doc/integration.rst) say
+how the block and its slices are placed, clocked, reset, tested and powered.
 
 ## Running
 
@@ -74,28 +103,21 @@ The checks run side by side within 15 cores, each with its log in
 `build/ci/`, and the logs are printed one after another at the end.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
-hand-off views, runs the sign-off command at both levels and then the
-project's own checks, and fails at the end if any part failed. It takes a
-few hours and runs outside CI. Both levels end with the ECO stage on
-extracted wires, which keeps every routed wire but those of the nets it
-changes and fails if a clock wire changed by more than a small reroute (a
-15 um box and 2 um of wire); the top takes it in two rounds, and
-`TOP_ECO=0` finishes the top from its routed database for comparison.
-`make signoff` has not yet been run end to end from a clean checkout. Slice
-run 10 was built by make in a clean worktree (finished again at a later
-commit for a naming fix), and top pass 6 stage by stage with the Makefile's
-commands in the same build folder (runs: Clock plan). A build at the
-current commit starts both levels again from the floorplan, since the
-shared setup changed after those runs. `make signoff SIGNOFF_ARGS=--record` also writes
-`runs/signoff.csv`. `make handoff` writes the hand-off views
-alone into `build/handoff/LEVEL/`: GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, extracted SPEF and the constraints of each mode.
+hand-off views, runs the sign-off command at both levels (the slice's while
+the top is built) and then the project's own checks, and fails at the end if
+any part failed. It takes about four hours on 15 cores and runs outside CI.
+Both levels end with the ECO stage on extracted wires, which keeps every
+routed wire but those of the nets it changes and fails if a clock wire
+changed by more than a small reroute (a 25 um box and 2 um of wire); the
+top takes it in two rounds, and `TOP_ECO=0` finishes the top from its routed
+database for comparison. `make signoff SIGNOFF_ARGS=--record` also writes
+`runs/signoff.csv`.
 
 Other targets: `make synth`, `make slice-place`, `make slice-abstract`,
 `make top-place`, `make slice-final`, `make top-final`, `make early`,
 `make check-floorplan`, `make size`, `make picture`, and the own checks on
 final layouts and netlists `make scan-shift`, `make flat-timing`,
-`make idle-ratio`, `make cell-mix`, `make clock-slew`,
+`make port-budgets`, `make idle-ratio`, `make cell-mix`, `make clock-slew`,
 `make roundtrip-netlist` and `make clock-figures`, each with a fault case
 that must fail (`make clock-slew-fault`, `make roundtrip-netlist-fault`,
 `make eco-clock-wires-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
@@ -122,7 +144,7 @@ design off. `runs/signoff.csv` is written by `signoff run --record`.
 | `tests/` | test inputs (`cases/`) and the project's own simulation checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `scripts/` | the project's own checks: floorplan, cell mix, flat timing, idle ratio, supply points |
+| `scripts/` | the project's own checks: floorplan, cell mix, flat timing, port budgets, clock slew, idle ratio, supply points |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes, verification |
 | `runs/` | run records and layout pictures |
