@@ -41,6 +41,26 @@ foreach inst [$block getInsts] {
 
 # Large clock gates split by location, before the tree is built
 source $flow_dir/clock_gate_split.tcl
+
+# The split keeps a group of eight or fewer registers whatever its span. At
+# the top such a group can lie across the spine: in release 1.0 one gate's
+# five registers spanned 201 um, its tree reached three of them 45 to 60 um
+# from their leaf buffer, and they read 65 ps at TT. Here a small group is
+# halved too while it spans more than the limit.
+rename split_group split_group_by_count
+proc split_group {sinks max_sinks {max_span 0}} {
+  if {$max_span > 0 && [llength $sinks] > 1 && [llength $sinks] <= $max_sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$span > $max_span} {
+      set max_sinks [expr {[llength $sinks] - 1}]
+    }
+  }
+  return [split_group_by_count $sinks $max_sinks $max_span]
+}
+
 # A gate whose registers span more than 40 um is split too. Gates whose
 # registers lay 70 um apart drove repeaters behind them and clocked 60 to
 # 100 ps after the bulk of the leaves (a placement trial).
@@ -94,6 +114,31 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -no_insertion_delay -apply_ndr none -distance_between_buffers 50
 set_propagated_clock [all_clocks]
+
+# First buffers beside their gates
+# A split gate stands where the legalizer found room near its enable, and
+# the tree's first buffer at the centre of its registers. In release 1.0 two
+# ICGx2 gates in the spine drove their first buffer 19 um away, the router
+# took both nets some 90 um round the crowded rows, and the gates' outputs
+# read 101 and 69 ps at SS. The first buffer now stands beside its gate, so
+# that a BUFx16f drives that wire.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUFx* [[$buffer getMaster] getName]]} continue
+  lassign [$inst getLocation] gate_x gate_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) < 5 * $dbu} continue
+  $buffer setLocation $gate_x $gate_y
+  incr moved_buffers
+}
+detailed_placement
+puts "cts: $moved_buffers first tree buffers moved beside their clock gates"
 
 # Long tree wires
 # With buffers at most 50 um apart the tree still has wires of 35 to 110 um,

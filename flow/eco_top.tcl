@@ -91,4 +91,15 @@ proc repair_design {args} {
   repair_design_alone {*}$args
   puts "eco: [split_slow_loads 225.0 BUFx4f_ASAP7_75t_L] nets split"
 }
+# Later rounds resize cells only. In release 1.0 the second round cloned a
+# gate on the worst driver's net and timed the new nets on no parasitics: it
+# read +20.2 ps where the reroute then gave -7.7 ps, against +3.8 ps before
+# the round. A resized cell keeps its nets and their extracted wires.
+if {[info exists ::env(ECO_FROM)]} {
+  rename repair_timing repair_timing_any_move
+  proc repair_timing {args} {
+    if {"-setup" in $args} { lappend args -skip_gate_cloning -skip_buffering }
+    repair_timing_any_move {*}$args
+  }
+}
 source [file dirname [info script]]/eco.tcl

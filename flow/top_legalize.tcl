@@ -15,13 +15,13 @@ proc detailed_placement {args} {
 # site in the default window (DPL-0036), and one of them none within 100 um
 # across and 50 um up or down either. The buffers are then legalized in a
 # window that reaches the spine or the channel from any point of a slice,
-# and the repair goes on from where it stopped.
+# and the repair goes on from where it stopped, as often as that happens
+# (a trial stopped on a third buffer after one retry).
 rename repair_design repair_design_in_default_window
 proc repair_design {args} {
-  if {[catch {repair_design_in_default_window {*}$args} message]} {
-    if {![string match *DPL-0036* $message]} { error $message }
+  for {set retry 0} {[catch {repair_design_in_default_window {*}$args} message]} {incr retry} {
+    if {![string match *DPL-0036* $message] || $retry >= 8} { error $message }
     puts "repair_design: buffers without a site in the default window, legalized in a wider one"
     detailed_placement_in_window -max_displacement {120 140}
-    repair_design_in_default_window {*}$args
   }
 }
