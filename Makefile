@@ -377,18 +377,23 @@ scan-shift:
 	  echo "the scan shift check passed a broken chain"; exit 1; fi
 	@grep "SCAN FAIL chain 3" build/scan_shift_broken.log
 
+# The fault case runs first, so that its output is there for the port
+# budgets' own fault case even when the real run fails.
 flat-timing:
-	scripts/flat_timing.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET) $(TOP_SPEF_DIR) $(SLICE_SPEF_DIR)
 	@if scripts/flat_timing.sh --bad-spef $(CHECK_TOP_NET) $(CHECK_SLICE_NET) > build/flat_timing_bad.log 2>&1; then \
 	  echo "flat timing passed SPEF files without nets"; exit 1; fi
+	scripts/flat_timing.sh $(CHECK_TOP_NET) $(CHECK_SLICE_NET) $(TOP_SPEF_DIR) $(SLICE_SPEF_DIR)
 
-# Port budgets of the slice boundary on both levels' final layouts, after flat timing
+# Port budgets of the slice boundary on both levels' final layouts
+# They read flat timing's reports and come after it in own-checks, but do not
+# depend on it: a flat miss elsewhere would otherwise leave the table unmade
+# under make -k. Without flat timing's reports the table fails.
 .PHONY: port-budgets port-budgets-fault
-port-budgets: flat-timing
+port-budgets:
 	scripts/port_budgets.sh $(CHECK_SLICE_NET) $(SLICE_SPEF_DIR) build/flat_timing
 
 # The table must fail on a flat run that gave no figures.
-port-budgets-fault: flat-timing
+port-budgets-fault:
 	@if PORT_BUDGETS_OUT=build/port_budgets_bad scripts/port_budgets.sh $(CHECK_SLICE_NET) $(SLICE_SPEF_DIR) build/flat_timing_bad \
 	    > build/port_budgets_bad.log 2>&1; then \
 	  echo "the port budgets passed a flat run without figures"; exit 1; fi
