@@ -146,7 +146,8 @@ $(TOP)/eco_mode.txt: FORCE
 # Back end of one level: clock tree, global and detailed routing, and the
 # finished database with its GDS and netlist
 define level_back_end
-$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb flow/$(4).tcl flow/clock_gate_split.tcl flow/clock_trim.tcl flow/clock_report.tcl $(OR_SETUP) $(2) $(3) FORCE
+$(BUILD)/$(1)/cts.sha: $(BUILD)/$(1)/place.odb flow/$(4).tcl flow/clock_gate_split.tcl flow/clock_trim.tcl flow/clock_report.tcl $(OR_SETUP) $(2) $(3) \
+  $(if $(filter pcd_top,$(1)),flow/top_legalize.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$(call run_stage,$(1),cts,$(OPENROAD) flow/$(4).tcl)

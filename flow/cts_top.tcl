@@ -4,6 +4,10 @@ load_checkpoint place
 read_flow_constraints
 set block [ord::get_db_block]
 source $flow_dir/clock_trim.tcl
+# The tree's repeaters stand on the straight line between their driver and
+# load, which may cross a slice. In a trial one of them found no site within
+# the default window at the stage's last legalizing step (DPL-0036).
+source $flow_dir/top_legalize.tcl
 
 # Insertion delay of the slices' registers behind their clock pin, measured
 # on the routed slice at each corner
