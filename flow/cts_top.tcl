@@ -46,25 +46,6 @@ foreach inst [$block getInsts] {
 # Large clock gates split by location, before the tree is built
 source $flow_dir/clock_gate_split.tcl
 
-# The split keeps a group of eight or fewer registers whatever its span. At
-# the top such a group can lie across the spine: in release 1.0 one gate's
-# five registers spanned 201 um, its tree reached three of them 45 to 60 um
-# from their leaf buffer, and they read 65 ps at TT. Here a small group is
-# halved too while it spans more than the limit.
-rename split_group split_group_by_count
-proc split_group {sinks max_sinks {max_span 0}} {
-  if {$max_span > 0 && [llength $sinks] > 1 && [llength $sinks] <= $max_sinks} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
-      - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    if {$span > $max_span} {
-      set max_sinks [expr {[llength $sinks] - 1}]
-    }
-  }
-  return [split_group_by_count $sinks $max_sinks $max_span]
-}
-
 # A gate whose registers span more than 40 um is split too. Gates whose
 # registers lay 70 um apart drove repeaters behind them and clocked 60 to
 # 100 ps after the bulk of the leaves (a placement trial).
@@ -395,6 +376,10 @@ puts "cts: [advance_units $units $lead $clock_root] late clock gates and leaves 
 # and 50 ps on them leaves room for the wires that routing lengthens. Nets
 # that reach a slice or an SRAM keep their loads, since those pins are
 # balanced on their own.
+# A net with a load more than 40 um from its driver is grouped too, whatever
+# its estimate. The tree cuts long wires only ahead of buffers and gates, and
+# in release 1.0 a leaf buffer reached three registers 55 to 61 um away on a
+# net that read under 50 ps here and 65 ps at TT after routing.
 proc load_groups {points count} {
   set centres [list [lindex $points 0]]
   while {[llength $centres] < $count} {
@@ -444,7 +429,7 @@ proc load_groups {points count} {
   return [lmap group $groups { if {![llength $group]} continue; set group }]
 }
 
-proc split_slow_clock_nets {limit} {
+proc split_slow_clock_nets {limit far_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
@@ -481,10 +466,14 @@ proc split_slow_clock_nets {limit} {
       lassign [$iterm getAvgXY] found x y
       lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
     }
-    if {$worst <= $limit} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set driver_x [expr {$driver_x / double($dbu)}]
     set driver_y [expr {$driver_y / double($dbu)}]
+    set far 0.0
+    foreach point $points {
+      set far [expr {max($far, abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y))}]
+    }
+    if {$worst <= $limit && $far <= $far_limit} continue
     set groups [load_groups $points [expr {max(1, ([llength $points] + 5) / 6)}]]
     if {[llength $groups] == 1} {
       set group [lindex $groups 0]
@@ -531,7 +520,7 @@ proc split_slow_clock_nets {limit} {
   return [expr {[llength $plan] + [llength $resized]}]
 }
 
-puts "cts: [split_slow_clock_nets 50.0] clock buffers for slow nets ahead of the trim"
+puts "cts: [split_slow_clock_nets 50.0 40.0] clock buffers for slow nets ahead of the trim"
 
 # Final trim
 # The top's leaves are trimmed to a window below their mean, and never below
@@ -576,7 +565,7 @@ hang_srams $sram_clocks
 # tree as above.
 puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] clock gates and registers moved up"
 
-puts "cts: [split_slow_clock_nets 50.0] clock buffers for slow nets after the moves"
+puts "cts: [split_slow_clock_nets 50.0 40.0] clock buffers for slow nets after the moves"
 
 # Slice clock pins
 # A slice whose registers still clock more than the window before the top's
