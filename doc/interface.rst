@@ -144,9 +144,43 @@ while it is full no vector starts, so a stalled ``sgn_tready`` fills first the s
 the symbol queue, and loses nothing.
 
 At full load, with both queues never empty and ``sgn_tready`` high, one sign
-vector leaves every 512 cycles (256 in an eight-lane build). The sign vector
-of a vector accepted into an idle design leaves within 1,300 cycles (700 with
-8 lanes).
+vector leaves every 512 cycles (256 in an eight-lane build).
+
+A single vector's latency depends on where the slot sequence stands when the
+vector arrives. The sequence restarts with every core reset. Counting the
+first cycle after the reset in which ``sym_tready`` is high as cycle 0,
+forward slots begin in cycles 31 and 127 and every 128 cycles after each
+(15 and 63, every 64 cycles, with 8 lanes). A vector accepted in cycle a into
+an idle design starts in the first forward slot that begins in a cycle s at
+or after a + 6, because the symbol queue, the scheduler's head check and the
+slices' clock enables take six cycles. Its sign beat is valid (``sgn_tvalid``
+high) from cycle s + 1,008 (s + 512 with 8 lanes), whatever follows it, and
+leaves in that cycle when ``sgn_tready`` is high. The 1,008 cycles are 30
+phases to the vector's last backward slot, 44 cycles to the slices'
+``sign_valid`` (edge 42 of that command) and 4 cycles through the hub and the
+sign queue. With 8 lanes these steps take 480, 28 and 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign latency
+     - 4 lanes
+     - 8 lanes
+   * - from the start of the vector's first slot
+     - 1,008 cycles
+     - 512 cycles
+   * - from acceptance
+     - 1,014 to 1,109 cycles
+     - 518 to 565 cycles
+
+For example, with 4 lanes a vector accepted in cycle 200 starts in the slot
+that begins in cycle 255, and its sign beat leaves in cycle 1,263, 1,063
+cycles after it was accepted.
+
+The design is idle for a vector when, counting only cycles since the last
+core reset, every vector accepted before it has given its sign beat, and no
+sign beat has left and no channel beat has been accepted in the vector's own
+cycle or the 64 cycles before it.
 
 Channel load
 ~~~~~~~~~~~~

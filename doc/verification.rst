@@ -23,7 +23,8 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
      - both contexts busy with the queues never empty; the case files'
        vectors; cycles per vector (512 with 4 lanes) and the power window
    * - ``idle``
-     - 20 us with both queues empty, nothing leaves, then one vector
+     - 20 us with both queues empty, nothing leaves, then one vector, and
+       five more placed over the slot sequence for the sign latency
    * - ``queue_sets``
      - vectors on many sets and banks while ``sgn_tready`` is low: exactly
        256 sign vectors and 256 waiting symbol vectors are taken, then all
@@ -56,6 +57,27 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
        the clocks
    * - ``stalls``
      - random gaps on both inputs and random ``sgn_tready``
+
+Every vector that a run sends into an idle design is held to the exact sign
+latency of the interface description (INUYAMA-PCD interface, Sign vectors).
+The bench counts cycles from the rise of ``sym_tready`` after the latest core
+reset, and ``sgn_tvalid`` must stay low until the cycle given there and be
+high in it. The ``idle`` run fails unless it times the vector after its idle
+window and five more. These are placed so that the sixth cycle after
+acceptance falls at the start of A's or B's forward slot, one cycle after
+either, or one cycle before A's, which gives no wait, the longest wait (95
+cycles with 4 lanes) and a wait of one cycle. The twelve runs time 187
+vectors, 164 of them in ``reset_both``, most right after its resets, and they
+pass on an eight-lane build as well. The plusarg ``+latency_offset=N`` moves
+the expected cycle by N cycles and serves only to show the check failing.
+After ``tests/run_bench.sh idle``, this command fails on all six timed
+vectors::
+
+    build/bench/obj/pcd_tb +test=idle +period_ns=0.888 +latency_offset=1
+
+The first of its failures reads::
+
+    BENCH FAIL at 23649.660 ns, cycle 26633: sign beat of vector 4 valid 1083 cycles after it was accepted into an idle design, expected 1084
 
 The slice has a bench of its own (``pcd_slice_tb``, ``tests/run_slice_bench.sh``),
 which drives its ports directly with every input random while its valid is
@@ -155,20 +177,25 @@ Known weaknesses
 - Six mutants survive the bench at the top, which catches 28 of 30 and 16
   of 20 (run records, Bench and mutants, and Release 1.0). Two of them change only power (a
   slice clock that never stops), and no port test can see them.
-- The slice misses its release bar. At a release only the slice's main
-  bench counts, which is the top's bench with the slice where it stands, and
-  it catches 25 of the slice's 30 general mutants (26 needed) and 20 of 20
-  in control logic. Four of the five survivors change nothing at the top's
-  ports, because the top holds the residual and command fields between
-  commands, resets a slice one cycle after the hub, never issues a command
-  off its fixed schedule and keeps a slice's clock running while a context
-  is busy. The fifth (the slice's root gate clock inverted) makes every sign
-  beat leave one cycle earlier, which no check can see because the
-  interface does not give the number of cycles from a vector's start to its
-  sign beat. A search with random commits, interleaved channel loads and
-  core resets at 256 offsets left the top's outputs equal in every cycle for
-  the other four (run records, Bench and mutants). The slice-level bench
-  catches all 50 of them, but it counts only as an extra bench.
+- The slice meets its release bar with nothing to spare. At a release only
+  the slice's main bench counts, which is the top's bench with the slice
+  where it stands, and it catches 26 of the slice's 30 general mutants (26
+  needed) and 20 of 20 in control logic. The inverted clock of the slice's
+  root gate, which makes every sign beat leave one cycle earlier, is caught
+  by the sign-latency check (first in ``reset_core``). The four
+  survivors change nothing at the top's ports, because the top holds the
+  residual and command fields between commands, resets a slice one cycle
+  after the hub, never issues a command off its fixed schedule and keeps a
+  slice's clock running while a context is busy. A search with random
+  commits, interleaved channel loads and core resets at 256 offsets left the
+  top's outputs equal in every cycle for these four (run records, Bench and
+  mutants). The slice-level bench catches all 50 of them, but it counts only
+  as an extra bench. The figures come from sign-off's bench and mutant
+  checks on the bench with the latency check, at both levels. Sign-off
+  refuses ``--release`` together with ``--only``, so the slice's run
+  counted its extra bench too, and the figure above is sign-off's own count
+  for the main bench alone. The top's figures (28 of 30 and 16 of 20) did
+  not change. Gate-level simulation has not been repeated with the check.
 - Sign beats that the bench takes in the first cycles after ``rst_n``
   falls, before the reset reaches the sign queue, are counted as flushed and
   are neither compared nor flagged, since the monitor's reset branch does

@@ -37,6 +37,14 @@ module pcd_tb;
   // beat with this margin.
   localparam int SIGN_PATH = 16;
 
+  // Sign latency of a vector accepted into an idle design, with 4 lanes and
+  // with 8. The start waits for the first forward slot that begins in the
+  // sixth cycle after acceptance or later.
+  localparam int QUIET_CYCLES = 64;
+  localparam int START_DELAY = 6;
+  localparam int SLOT_TO_SIGN_4 = 1008;
+  localparam int SLOT_TO_SIGN_8 = 512;
+
   localparam int SCAN_PORTS = 48;
   localparam logic [23:0] ID_FIXED = 24'h5043_01;
 
@@ -137,6 +145,7 @@ module pcd_tb;
   real apb_phase_ns;
   int errors;
   int lanes;
+  bit lanes_known;
   int scale;
   logic [31:0] id_value;
 
@@ -149,6 +158,7 @@ module pcd_tb;
   int chl_rise_edge;
   int sym_first_take_edge;
   int chl_first_take_edge;
+  longint sym_rise_cycle;
   longint cycle;
 
   // APB reset tracking and master
@@ -239,6 +249,15 @@ module pcd_tb;
   int beat_wait;
   int chl_stall_run;
 
+  // Sign latency of a vector accepted into an idle design
+  longint last_sign_cycle;
+  longint last_beat_cycle;
+  int timed_vector;
+  longint timed_cycle;
+  int timed_offset;
+  int latency_offset;
+  int latency_checks;
+
   // Commit times within a vector's period, in the sweep over vector starts
   bit commit_marks [1024];
 
@@ -264,8 +283,8 @@ module pcd_tb;
     if (sym_items.size() != 0 || chl_items.size() != 0)
       fail($sformatf("run ended with %0d vectors and %0d beats not sent", sym_items.size(), chl_items.size()));
     if (errors == 0 && case_mismatches == 0) begin
-      $display("%0d vectors checked, %0d flushed by resets, %0d beats", output_vectors - flushed_vectors,
-               flushed_vectors, accepted_beats);
+      $display("%0d vectors checked, %0d flushed by resets, %0d beats, %0d sign latencies",
+               output_vectors - flushed_vectors, flushed_vectors, accepted_beats, latency_checks);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d errors, %0d case mismatches)", errors, case_mismatches);
@@ -325,6 +344,10 @@ module pcd_tb;
     sgn_hold = 1'b0;
     sign_wait = 0;
     beat_wait = 0;
+    sym_rise_cycle = -1;
+    last_sign_cycle = -1000000;
+    last_beat_cycle = -1000000;
+    timed_vector = -1;
 
     // The reset set becomes active, and a pending commit may follow it
     parameter_sets.push_back(RESET_SET);
@@ -433,6 +456,44 @@ module pcd_tb;
     end
   endfunction
 
+  // The slot sequence restarts with the core reset, and forward slots begin
+  // one cycle before sym_tready rises and then in slots 0 and 1 of every four.
+  function automatic void time_vector(input int number);
+    int phase;
+    int offset;
+    int delay;
+    phase = 16 * scale;
+    offset = int'((cycle + START_DELAY - sym_rise_cycle + 1) % (4 * phase));
+    if (offset == 0 || offset == phase)
+      delay = 0;
+    else if (offset < phase)
+      delay = phase - offset;
+    else
+      delay = 4 * phase - offset;
+    timed_vector = number;
+    timed_offset = offset;
+    timed_cycle = cycle + START_DELAY + delay + (lanes == 8 ? SLOT_TO_SIGN_8 : SLOT_TO_SIGN_4) + latency_offset;
+  endfunction
+
+  function automatic void check_latency();
+    longint accepted;
+    if (timed_vector < 0 || output_vectors != timed_vector)
+      return;
+    accepted = vector_accept_cycle[timed_vector];
+    if (cycle < timed_cycle && sgn_tvalid) begin
+      fail($sformatf("sign beat of vector %0d valid %0d cycles after it was accepted into an idle design, expected %0d",
+                     timed_vector, cycle - accepted, timed_cycle - accepted));
+      latency_checks++;
+      timed_vector = -1;
+    end else if (cycle == timed_cycle) begin
+      if (!sgn_tvalid)
+        fail($sformatf("no sign beat %0d cycles after vector %0d was accepted into an idle design",
+                       cycle - accepted, timed_vector));
+      latency_checks++;
+      timed_vector = -1;
+    end
+  endfunction
+
   // Beats are taken as surely written 64 cycles after the vectors ahead of them on their bank have left.
   function automatic void retire_pending();
     longint release_cycle;
@@ -455,6 +516,7 @@ module pcd_tb;
     bit chl_take;
     bit sym_take;
     bit sgn_take;
+    bit idle_take;
     bit link_now;
     int held;
     beat_t item;
@@ -490,8 +552,10 @@ module pcd_tb;
       end
       if (core_phase == CORE_RELEASE) begin
         core_high_edges++;
-        if (sym_tready && sym_rise_edge == 0)
+        if (sym_tready && sym_rise_edge == 0) begin
           sym_rise_edge = core_high_edges;
+          sym_rise_cycle = cycle;
+        end
         if (chl_tready && chl_rise_edge == 0)
           chl_rise_edge = core_high_edges;
         if (core_judged) begin
@@ -528,12 +592,21 @@ module pcd_tb;
           chl_stall_run = 0;
         if (expect_chl_ready && chl_stall_run > SWITCH_STALL)
           fail($sformatf("channel stream stalled for %0d cycles", chl_stall_run));
-        if (chl_take)
+        check_latency();
+        idle_take = sym_take && lanes_known && sym_rise_cycle >= 0 && accepted_vectors == output_vectors
+                    && !chl_take && cycle - last_sign_cycle > QUIET_CYCLES && cycle - last_beat_cycle > QUIET_CYCLES;
+        if (chl_take) begin
           accept_beat(chl_tuser, chl_tdata);
+          last_beat_cycle = cycle;
+        end
         if (sym_take)
           accept_vector(sym_tuser, sym_tdata, sym_tag);
-        if (sgn_take)
+        if (idle_take && accepted_vectors > output_vectors)
+          time_vector(accepted_vectors - 1);
+        if (sgn_take) begin
           check_sign(sgn_tdata);
+          last_sign_cycle = cycle;
+        end
         sgn_hold = sgn_tvalid && !sgn_tready;
         sgn_held = sgn_tdata;
         if (sgn_take || accepted_vectors == output_vectors)
@@ -1050,7 +1123,8 @@ module pcd_tb;
     lanes = int'(id[7:0]);
     $display("FIGURE lanes %0d", lanes);
     check(id[31:8] == ID_FIXED && (lanes == 4 || lanes == 8), $sformatf("ID reads %h", id));
-    if (lanes != 4 && lanes != 8)
+    lanes_known = lanes == 4 || lanes == 8;
+    if (!lanes_known)
       lanes = 4;
     scale = 8 / lanes;
     id_value = id;
@@ -1157,7 +1231,11 @@ module pcd_tb;
 
   task automatic test_idle();
     int idle_cycles;
+    int phase;
+    int offsets [5];
+    int checks;
     power_up(20);
+    read_lanes();
     commit_set(random_set());
     load_set(0, 0, 0);
     load_set(0, 1, 0);
@@ -1177,6 +1255,25 @@ module pcd_tb;
     wait_vectors_done();
     wait_apb_cycles(4);
     expect_status(32'h0000_0007, 32'h0000_007F, "idle after the last vector");
+    check(latency_checks == 1, "the vector after the idle window was not timed");
+
+    // Sign latency over the slot phase
+    // The offsets put the sixth cycle after acceptance at the start of A's and
+    // of B's forward slot, one cycle after each, and one cycle before A's.
+    phase = 16 * scale;
+    offsets = '{0, 1, phase, phase + 1, 4 * phase - 1};
+    foreach (offsets[k]) begin
+      wait_cycles(QUIET_CYCLES + 1);
+      // A vector queued at a falling edge is accepted two edges later.
+      while ((cycle + 2 + START_DELAY - sym_rise_cycle + 1) % (4 * phase) != offsets[k])
+        @(negedge clk);
+      checks = latency_checks;
+      send_random_vector(0, k % 2, 0);
+      wait_vectors_done();
+      wait_cycles(2);
+      check(latency_checks == checks + 1 && timed_offset == offsets[k],
+            $sformatf("vector at slot offset %0d not timed (offset %0d)", offsets[k], timed_offset));
+    end
   endtask
 
   task automatic test_queue_sets();
@@ -1988,6 +2085,7 @@ module pcd_tb;
     errors = 0;
     case_mismatches = 0;
     lanes = 4;
+    lanes_known = 1'b0;
     scale = 2;
     id_value = '0;
     core_phase = CORE_RUN;
@@ -2053,6 +2151,13 @@ module pcd_tb;
     sign_wait = 0;
     beat_wait = 0;
     chl_stall_run = 0;
+    sym_rise_cycle = -1;
+    last_sign_cycle = -1000000;
+    last_beat_cycle = -1000000;
+    timed_vector = -1;
+    timed_cycle = 0;
+    timed_offset = 0;
+    latency_checks = 0;
 
     // Settings
     if (!$value$plusargs("test=%s", test_name))
@@ -2066,6 +2171,9 @@ module pcd_tb;
     if ($value$plusargs("seed=%d", seed))
       seed = seed * 7919 + 13;
     void'($urandom(seed));
+    // Shifts the expected sign latency, only to show the check failing
+    latency_offset = 0;
+    void'($value$plusargs("latency_offset=%d", latency_offset));
     apb_phase_ns = real'($urandom_range(9999)) / 1000.0;
     apb_period_ns = 10.0;
     $display("test %s, seed %0d, core period %0.3f ns, APB phase %0.3f ns", test_name, seed, period_ns, apb_phase_ns);
