@@ -180,22 +180,20 @@ Known weaknesses
 - The slice meets its release bar with nothing to spare. At a release only
   the slice's main bench counts, which is the top's bench with the slice
   where it stands, and it catches 26 of the slice's 30 general mutants (26
-  needed) and 20 of 20 in control logic. The inverted clock of the slice's
-  root gate, which makes every sign beat leave one cycle earlier, is caught
-  by the sign-latency check (first in ``reset_core``). The four
-  survivors change nothing at the top's ports, because the top holds the
-  residual and command fields between commands, resets a slice one cycle
-  after the hub, never issues a command off its fixed schedule and keeps a
-  slice's clock running while a context is busy. A search with random
-  commits, interleaved channel loads and core resets at 256 offsets left the
-  top's outputs equal in every cycle for these four (run records, Bench and
-  mutants). The slice-level bench catches all 50 of them, but it counts only
-  as an extra bench. The figures come from sign-off's bench and mutant
-  checks on the bench with the latency check, at both levels. Sign-off
-  refuses ``--release`` together with ``--only``, so the slice's run
-  counted its extra bench too, and the figure above is sign-off's own count
-  for the main bench alone. The top's figures (28 of 30 and 16 of 20) did
-  not change. Gate-level simulation has not been repeated with the check.
+  needed) and 20 of 20 in control logic (``signoff run --release`` on the
+  slice of the eighth pass, SIGNOFF PASS, run records, Eighth pass). The
+  inverted clock of the slice's root gate, which makes every sign beat
+  leave one cycle earlier, is caught by the sign-latency check (first in
+  ``reset_core``). The four survivors change nothing at the top's ports,
+  because the top holds the residual and command fields between commands,
+  resets a slice one cycle after the hub, never issues a command off its
+  fixed schedule and keeps a slice's clock running while a context is busy.
+  A search with random commits, interleaved channel loads and core resets at
+  256 offsets left the top's outputs equal in every cycle for these four
+  (run records, Bench and mutants). The slice-level bench catches all 50 of
+  them, but it counts only as an extra bench. The top's figures (28 of 30
+  and 16 of 20) did not change, and gate-level simulation with the check
+  passed in both levels' sign-off runs of the eighth pass.
 - Sign beats that the bench takes in the first cycles after ``rst_n``
   falls, before the reset reaches the sign queue, are counted as flushed and
   are neither compared nor flagged, since the monitor's reset branch does

@@ -318,3 +318,33 @@ The slice therefore stays at 25 of 30 at a release. The round trip stays
 checked by its own probe (``tests/roundtrip``) on the RTL and the final
 netlists. Catching mutant 9 from the top's ports would need the interface to
 give the cycles from a vector's start to its sign beat, as noted above.
+
+Sign latency in the interface
+-----------------------------
+
+The interface description (INUYAMA-PCD interface, Sign vectors) now gives
+the exact cycle in which the sign beat of a vector accepted into an idle
+design leaves: the vector starts in the first forward slot that begins six
+or more cycles after its acceptance, counted from the rise of ``sym_tready``
+after the core reset, and its beat is valid 1,008 cycles after that slot
+begins (512 with 8 lanes). The figure follows from the schedule of the
+specification and was confirmed in simulation at both lane counts. The bench
+holds every vector accepted into an idle design to that cycle, in every run,
+and the ``idle`` run places five more vectors over the slot sequence.
+``+latency_offset=1`` makes all six timed vectors of the ``idle`` run fail.
+
+Mutant 9 is now caught (first in ``reset_core``), and the other four
+survivors at a release are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - caught
+   * - slice, ``--only bench,mutants -j 3`` (main and extra bench)
+     - 30 of 30 and 20 of 20; 26 of 30 and 20 of 20 by the main bench alone
+   * - top, ``--only bench,mutants -j 3``
+     - 28 of 30 and 16 of 20, as before
+   * - slice, ``--release -j 6`` on the final slice of the eighth pass
+     - SIGNOFF PASS pcd_slice, 29 passed; 26 of 30 and 20 of 20 by the main
+       bench; survivors 8, 10, 12 and 23

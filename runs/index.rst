@@ -303,6 +303,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows)
      - 4,850
+   * - `Eighth pass`_, top, sign-off
+     - top
+     - final
+     - +18.0
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0 (145 of 725 windows), 2 router markers
+     - 4,874
 
 The records:
 
@@ -317,6 +326,7 @@ The records:
 - `Idle power`_
 - `Clock plan`_
 - `Release 1.0`_
+- `Eighth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -329,3 +339,4 @@ The records:
 .. _Idle power: idle_power.rst
 .. _Clock plan: clock_plan.rst
 .. _Release 1.0: release.rst
+.. _Eighth pass: eighth_pass.rst

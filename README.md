@@ -41,8 +41,27 @@ slice misses only its mutant bar (25 of 30 caught by the top's bench, 26
 needed), and the top fails on its two open items and on the two stale rows
 (runs: Release 1.0, Release runs).
 
-The design is therefore **not signed off**. `signoff/pending` lists every
-open item with its figure and cause.
+The design is therefore **not signed off**.
+
+### Eighth pass
+
+The eighth pass rebuilt the top from its clock stage by one `make signoff`
+in the same clone, at commit 1caf712 with the thread count fixed at 8
+(runs: Eighth pass). The top now meets setup (+18.0 ps at SS) and hold
+(+9.5 ps at FF). It fails sign-off on clock slew, 124.0 ps at TT on 7 of
+6,350 register clock pins behind a trim net that the router took 80 um
+across the sign queue's SRAM, and on two router markers between an ECO net
+and a slice's edge (SIGNOFF FAIL pcd_top, 27 passed). With pending rows for
+both, `signoff run --only routing,clocks` reads OPEN for both. The slice is unchanged and
+signed off again (SIGNOFF PASS pcd_slice, 28 passed), and at a release it
+now passes too (`signoff run --release`, SIGNOFF PASS pcd_slice with 29
+passed), since the bench's check of the exact sign latency catches the
+mutant that the top's bench missed in release 1.0. Flat timing now passes
+in both modes.
+Release 1.0 stays the release, since the eighth pass trades its setup miss
+for a worse clock slew and the router markers. The design is still **not
+signed off**, and `signoff/pending` lists every open item of the eighth pass
+with its figure and cause.
 
 ## Targets and results
 
@@ -57,7 +76,7 @@ unless another run is named.
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
 | lanes | 4 to 8 | 4 (runs: Trial synthesis) |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
-| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +18.7 ps (inputs, setup), worst flat margin +9.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +11.8 ps (residuals, hold at FF), worst flat margin +9.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
 | slice cells (estimate) | 27,000 | 39,580 synthesized |
 | top cells (estimate) | 11,000 | 20,239 synthesized |
 | placed cells (estimate) | about 119,000 | about 178,600 synthesized, with four slices |
@@ -108,7 +127,7 @@ the top is built) and then the project's own checks, and fails at the end if
 any part failed. It takes about four hours on 15 cores and runs outside CI.
 Both levels end with the ECO stage on extracted wires, which keeps every
 routed wire but those of the nets it changes and fails if a clock wire
-changed by more than a small reroute (a 25 um box and 2 um of wire); the
+changed by more than a small reroute (a 25 um box and 5 um of wire); the
 top takes it in two rounds, and `TOP_ECO=0` finishes the top from its routed
 database for comparison. `make signoff SIGNOFF_ARGS=--record` also writes
 `runs/signoff.csv`.
