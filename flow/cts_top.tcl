@@ -380,6 +380,15 @@ puts "cts: [advance_units $units $lead $clock_root] late clock gates and leaves 
 # its estimate. The tree cuts long wires only ahead of buffers and gates, and
 # in release 1.0 a leaf buffer reached three registers 55 to 61 um away on a
 # net that read under 50 ps here and 65 ps at TT after routing.
+# A net with loads in both lanes beside a queue SRAM is grouped by lane,
+# whatever its estimate, since the router finds no track across the SRAM
+# near its loads and takes such a net round. In the eighth pass three BUFx2
+# trim nets of this kind ran about 80 um, across the sign queue's SRAM some
+# 40 um south of their registers, and read up to 160.8 ps at SS, while
+# the 14 such nets on BUFx16f buffers stayed within the limit; so only nets
+# on a BUFx2 or BUFx4 are grouped by lane. The lane nearest the driver keeps
+# it, and the other takes a copy of the driver, so that its registers keep
+# their stage count.
 proc load_groups {points count} {
   set centres [list [lindex $points 0]]
   while {[llength $centres] < $count} {
@@ -429,14 +438,109 @@ proc load_groups {points count} {
   return [lmap group $groups { if {![llength $group]} continue; set group }]
 }
 
+# SRAM outlines in um
+proc sram_boxes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+  }
+  return $boxes
+}
+
+# The loads of a net by lane, where it has loads in both lanes beside an
+# SRAM: two lists of points, west and east of the SRAM's centre, or none.
+proc lane_sides {points boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set west 0
+    set east 0
+    foreach point $points {
+      lassign $point x y
+      if {$y <= $y0 - 5.0 || $y >= $y1 + 5.0} continue
+      if {$x < $x0} { incr west }
+      if {$x > $x1} { incr east }
+    }
+    if {!$west || !$east} continue
+    set centre [expr {($x0 + $x1) / 2}]
+    return [list [lmap point $points { expr {[lindex $point 0] < $centre ? $point : [continue]} }] \
+      [lmap point $points { expr {[lindex $point 0] < $centre ? [continue] : $point} }]]
+  }
+  return {}
+}
+
+# A copy of a net's driver for some of its loads
+# The copy repeats the driver's chain of single-load buffers and gates up to
+# the first net with other loads, so that the moved loads keep their delay,
+# their stage count and their gate's enable. Returns the cells added.
+proc clock_input_pin {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc copy_driver {driver loads x y} {
+  global copy_index
+  if {![info exists copy_index]} { set copy_index 0 }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chain [list $driver]
+  while 1 {
+    set input [[[lindex $chain 0] findITerm [clock_input_pin [lindex $chain 0]]] getNet]
+    set upper [$input getFirstOutput]
+    if {$upper eq "NULL"} break
+    set inst [$upper getInst]
+    if {![regexp {^(BUFx|ICG)} [[$inst getMaster] getName]]} break
+    set count 0
+    foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    # A copy on a net of a BUFx2 or BUFx4 would make that net cross the
+    # lanes; the copy takes that buffer too. In a placement trial a copied
+    # gate on a trim buffer's net left a BUFx4 with loads in both lanes.
+    set weak [regexp {^BUFx[24]_} [[$inst getMaster] getName]]
+    if {$count != 1 && !$weak} break
+    # A repeater more than 20 um away stays the chain's driver, since the
+    # copies stand together: in a placement trial copies of repeated chains
+    # drew 55 to 87 um of wire from one BUFx16f, which read 113.9 ps at SS.
+    lassign [$inst getLocation] upper_x upper_y
+    lassign [[lindex $chain 0] getLocation] top_x top_y
+    if {!$weak && abs($upper_x - $top_x) + abs($upper_y - $top_y) > 20 * $dbu} break
+    set chain [linsert $chain 0 $inst]
+  }
+  set net [[[lindex $chain 0] findITerm [clock_input_pin [lindex $chain 0]]] getNet]
+  foreach inst $chain {
+    incr copy_index
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_lane_$copy_index]
+    [$copy findITerm [clock_input_pin $inst]] connect $net
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach pin {ENA SE} {
+        set enable [[$inst findITerm $pin] getNet]
+        if {$enable ne "NULL"} { [$copy findITerm $pin] connect $enable }
+      }
+    }
+    set net [odb::dbNet_create $block clock_lane_net$copy_index]
+    $net setSigType CLOCK
+    [$copy findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] connect $net
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [llength $chain]
+}
+
 proc split_slow_clock_nets {limit far_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set boxes [sram_boxes]
   estimate_parasitics -placement
   sta::find_delays
   set queue [list [[$block findBTerm clk] getNet]]
   set seen {}
   set plan {}
+  set copies {}
   set resized {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
@@ -464,7 +568,7 @@ proc split_slow_clock_nets {limit far_limit} {
       set pin [get_pins $name]
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       lassign [$iterm getAvgXY] found x y
-      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
+      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set driver_x [expr {$driver_x / double($dbu)}]
@@ -473,30 +577,54 @@ proc split_slow_clock_nets {limit far_limit} {
     foreach point $points {
       set far [expr {max($far, abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y))}]
     }
-    if {$worst <= $limit && $far <= $far_limit} continue
+    set slow [expr {$worst > $limit || $far > $far_limit}]
+    set driver_inst [$driver getInst]
+    set cell [[$driver_inst getMaster] getName]
+    set weak [regexp {^BUFx[24]_} $cell]
+    set sides [if {$weak} { lane_sides $points $boxes }]
+    if {!$slow && ![llength $sides]} continue
+    set sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f}
+    set size [lsearch -exact $sizes [lindex [split $cell _] 0]]
+    if {[llength $sides]} {
+      # Lane groups: the lane nearest the driver keeps it, and the other
+      # takes a copy of the driver at its loads' centre. With a buffer for
+      # each lane instead, the added stage put the top's latest registers
+      # 55 ps later at SS after the clock stage (a placement trial).
+      set centres [lmap side $sides {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $side { lindex $point 0 }]] / [llength $side]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $side { lindex $point 1 }]] / [llength $side]}]
+        list $x $y
+      }]
+      set distances [lmap centre $centres {
+        expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+      }]
+      set far_side [expr {[lindex $distances 0] < [lindex $distances 1] ? 1 : 0}]
+      lappend copies [list [$net getName] $driver_inst \
+        [lmap point [lindex $sides $far_side] { lindex $point 2 }] {*}[lindex $centres $far_side] $worst]
+      continue
+    }
+    if {$weak} {
+      # A slow net on a BUFx2 or BUFx4, a trim buffer, takes the next size.
+      # Split into groups after the trim, a BUFx2 kept seven registers and
+      # drove a new buffer 14 um away, and its net read 64.4 ps at SS (a
+      # placement trial).
+      lappend resized [list $driver_inst [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_SL $worst]
+      continue
+    }
     set groups [load_groups $points [expr {max(1, ([llength $points] + 5) / 6)}]]
     if {[llength $groups] == 1} {
       set group [lindex $groups 0]
-      set x [tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]]
-      set y [tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]]
-      set distance [expr {abs($x / [llength $group] - $driver_x) + abs($y / [llength $group] - $driver_y)}]
-      set cell [[[$driver getInst] getMaster] getName]
-      set sizes {BUFx2 BUFx4 BUFx8 BUFx12f BUFx16f}
-      set size [lsearch -exact $sizes [lindex [split $cell _] 0]]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
       if {$distance < 10.0 && $size >= 0 && $size < [llength $sizes] - 1} {
-        lappend resized [list [$driver getInst] [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_SL $worst]
+        lappend resized [list $driver_inst [lindex $sizes [expr {$size + 1}]]_ASAP7_75t_SL $worst]
         continue
       }
     }
     foreach group $groups {
-      set x 0.0
-      set y 0.0
-      foreach point $group {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-      }
-      set x [expr {$x / [llength $group]}]
-      set y [expr {$y / [llength $group]}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}]
       if {[llength $groups] == 1} {
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
@@ -509,15 +637,31 @@ proc split_slow_clock_nets {limit far_limit} {
     puts [format "cts: %s at %.1f ps, its driver %s to %s" [[[$inst findITerm Y] getNet] getName] $worst [$inst getName] $cell]
     replace_cell [get_cells [$inst getName]] $cell
   }
+  set added 0
+  foreach entry $copies {
+    lassign $entry name driver moved x y worst
+    set count [copy_driver $driver $moved $x $y]
+    puts [format "cts: %s at %.1f ps, %d loads to a copy of its driver's %d cells at (%.1f, %.1f) um" \
+      $name $worst [llength $moved] $count $x $y]
+    incr added $count
+  }
   estimate_parasitics -placement
   foreach entry $plan {
     lassign $entry name moved x y worst
     puts [format "cts: %s at %.1f ps, %d loads to a buffer at (%.1f, %.1f) um" $name $worst [llength $moved] $x $y]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins $moved] -location [list $x $y] \
+    # The loads are passed as objects: get_pins on a list of names loses
+    # those with escaped brackets, and insert_buffer then only warns. Up to
+    # the eighth pass no split of register loads took effect.
+    set pins [lmap iterm $moved { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    if {[llength $pins] != [llength $moved]} {
+      error "cts: [llength $pins] of [llength $moved] loads of $name found"
+    }
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
       -buffer_name clock_split -net_name clock_split_net
+    incr added
   }
   estimate_parasitics -placement
-  return [expr {[llength $plan] + [llength $resized]}]
+  return [expr {$added + [llength $resized]}]
 }
 
 puts "cts: [split_slow_clock_nets 50.0 40.0] clock buffers for slow nets ahead of the trim"
