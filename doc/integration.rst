@@ -128,7 +128,7 @@ them. The block routes signals on M1 to M7 and power on M8 and M9, so no
 chip wiring can cross it. The static drop inside the block is budgeted from
 its power pins (INUYAMA-PCD specification, Floorplan, Top), and the drop of
 the chip grid up to those pins comes on top of it. At sign-off of release
-1.0, with ideal supplies at the points that each level's configuration
+1.1, with ideal supplies at the points that each level's configuration
 names for every rail (475 for the slice, and 396 for the block, six on the
 strap under each of 66 bumps), the slice alone drops 0.45% and the whole block
 1.26% on VDD and 1.37% on VSS, at the typical corner and the workload's power (170.0 mW for
@@ -272,7 +272,7 @@ the trunk. The common delay is set when the tree is built, so that the top's
 registers reach the slices' registers, and the top's leaves are then trimmed
 to no earlier than the slices' register mean less 5 ps.
 
-In the final layouts of release 1.0, on the flow's own extraction, the
+In the final layouts of release 1.1, on the flow's own extraction, the
 arrivals are:
 
 .. list-table::
@@ -282,14 +282,14 @@ arrivals are:
      - SS (ps)
      - FF (ps)
    * - slice ``clk`` pins, after the top's port
-     - 163.7 to 165.4
-     - 112.4 to 113.9
+     - 175.8 to 178.2
+     - 119.1 to 121.4
    * - slice registers, after the slice's pin
      - 266.1 to 324.6 (mean 301.1)
      - 176.4 to 213.5 (mean 197.6)
    * - top registers, after the port
-     - 423.5 to 487.3 (mean 452.2)
-     - 281.5 to 319.8 (mean 299.3)
+     - 431.0 to 496.1 (mean 464.7)
+     - 283.4 to 332.4 (mean 305.9)
 
 The slice's timing views carry the mean insertion delay at each corner
 (292.0 ps at SS, 232.5 ps at TT and 202.4 ps at FF, written beside the
@@ -314,27 +314,28 @@ on a missing or negative figure. Setup is at SS and hold at FF.
    * - ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en`` (in)
      - 550 ps, 311 ps, -5 ps
      - +18.7, +13.2
-     - +210.4, +39.0
+     - +219.9, +25.4
    * - ``res_valid``, ``res_context``, ``res_data`` (in)
      - 450 ps, 411 ps, -5 ps
      - +78.5, +11.8
-     - +348.4, +49.5
+     - +339.2, +48.8
    * - ``psum_*``, ``sign_*`` (out)
      - 500 ps, 361 ps, -45 ps
      - +96.4, +14.7
-     - +199.5, +9.1
+     - +194.3, +15.1
    * - ``scan_in[7:0]`` (in, shift)
      - 5.0 ns, 4.97 ns, -25 ps
      - +4,629.8, +25.0
-     - +4,891.8, +61.7
+     - +4,896.7, +61.1
    * - ``scan_out[7:0]`` (out, shift)
      - 5.0 ns, 4.97 ns, -35 ps
      - +4,741.4, +21.7
-     - +4,986.9, +93.7
+     - +4,974.3, +94.0
 
-The figures are from release 1.0, the flat ones from the same run of flat
-timing whose functional-mode setup misses by 7.7 ps inside the top (run
-records, Release 1.0). The slice's sign-off configuration carries the same
+The figures are from release 1.1, the flat ones from its run of flat
+timing, which passes in both modes (run records, Ninth pass). The
+slice-alone figures are the slice's of release 1.0, whose files release 1.1
+keeps. The slice's sign-off configuration carries the same
 budgets as its constraints.
 
 Rules for the chip

@@ -211,8 +211,8 @@ Checks on the layout
 --------------------
 
 Sign-off runs the bench on the synthesized and the final netlists (24 runs
-at each level) and measures coverage, and in the release 1.0 build both
-levels pass both checks (100% of lines and branches at the slice, 99.5% and
+at each level) and measures coverage, and in the release 1.0 and 1.1 builds
+both levels pass both checks (100% of lines and branches at the slice, 99.5% and
 99.1% at the top). The project's own checks on the layout are the scan
 shift simulation through every chain (``make scan-shift``), flat timing
 across both levels with each level's extracted parasitics (``make
@@ -221,8 +221,9 @@ idle-power ratio (``make idle-ratio``), the threshold-voltage mix and
 utilization (``make cell-mix``), the clock-tree slew at every tree pin
 (``make clock-slew``), the round trip on the final netlists (``make
 roundtrip-netlist``) and the floorplan check on placed levels (``make
-check-floorplan``). Their results on release 1.0 are in the run records
-(runs, Release 1.0, Own checks).
+check-floorplan``). Their results on release 1.0 and on release 1.1 are in
+the run records (runs, Release 1.0, Own checks, and Ninth pass, Own
+checks).
 
 Flat timing runs in OpenSTA, which passes no rising edge through a clock
 gate whose enable or test enable is held at 1. A shift session therefore

@@ -312,6 +312,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows), 2 router markers
      - 4,874
+   * - `Ninth pass`_, top, sign-off
+     - top
+     - final
+     - +21.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,873
 
 The records:
 
@@ -327,6 +336,7 @@ The records:
 - `Clock plan`_
 - `Release 1.0`_
 - `Eighth pass`_
+- `Ninth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -340,3 +350,4 @@ The records:
 .. _Clock plan: clock_plan.rst
 .. _Release 1.0: release.rst
 .. _Eighth pass: eighth_pass.rst
+.. _Ninth pass: ninth_pass.rst

@@ -10,82 +10,73 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the final top of release 1.0 with its four slices inside
+The picture shows the final top of release 1.1 with its four slices inside
 their outlines (queue SRAMs at the spine's ends, the hub between the slices'
 hub ends, the slices' port edges facing the spine); `make picture` draws
 both levels from their final layouts.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit 698e1e9 by one `make signoff` in a clone of
-the project with an empty build folder and the thread count fixed at 8. The
-slice's stages up to detailed routing ran at the clone's first commit,
-84967d8, and make's content stamps kept them, and its ECO ran again at
-698e1e9 and wrote the same database; the build's course is in the run
-records (runs: Release 1.0).
+Release 1.1 is the build of the ninth pass (runs: Ninth pass): the flow at
+commit 12460b8 and the pending rows of a035211, in the clone of release 1.0
+with its build folder, the thread count fixed at 8. Make's content stamps
+kept the slice and the top's stages up to placement; `make top-final`
+rebuilt the top from its clock stage, and `make signoff-top` signed it off.
 
-The slice is signed off: SIGNOFF PASS pcd_slice with 28 checks passed. The
-top is not. Its sign-off reads setup -7.7 ps at SS on 11 of 14,649
-endpoints in the hub, and clock slew of 64.9 ps at TT on three register clock
-pins against 60 ps, while hold, IR drop, data slew, DRC, LVS, equivalence,
-gate-level simulation, power, coverage and mutants pass.
-The full sign-off run of the top read SIGNOFF FAIL with 25 checks passed.
-Besides slack and clocks, its pending rows for IR drop and data slew, which
-now pass (1.26% and 223.6 ps), were stale and failed their checks. With
-those rows removed, the four checks concerned read PASS for IR drop and data
-slew and OPEN for slack and clocks. Of the project's own checks, scan shift, the port budgets, the idle ratio
-(7.25%), cell mix and the round trip pass, and flat timing (the same
--7.7 ps setup path; the shift mode now passes) and the top's clock-slew
-check (8 tree pins over 60 ps, worst 113.3 ps) fail. At a release, the
-slice misses only its mutant bar (25 of 30 caught by the top's bench, 26
-needed), and the top fails on its two open items and on the two stale rows
-(runs: Release 1.0, Release runs).
+Both levels are signed off by the sign-off command:
 
-The design is therefore **not signed off**.
+- top: SIGNOFF PASS pcd_top, 29 passed, with setup +21.3 ps at SS, hold
+  +9.2 ps at FF, clock slew at the registers 37.0 ps at TT, no router
+  marker, IR drop 1.37%, 170.0 mW at TT;
+- slice: SIGNOFF PASS pcd_slice, 28 passed, from the eighth pass on the same
+  slice files, which the top's levels check read.
 
-### Eighth pass
+At a release the slice reads SIGNOFF PASS with 29 passed (eighth pass, same
+files) and the top SIGNOFF PASS with 30 passed (runs: Ninth pass, Release run).
 
-The eighth pass rebuilt the top from its clock stage by one `make signoff`
-in the same clone, at commit 1caf712 with the thread count fixed at 8
-(runs: Eighth pass). The top now meets setup (+18.0 ps at SS) and hold
-(+9.5 ps at FF). It fails sign-off on clock slew, 124.0 ps at TT on 7 of
-6,350 register clock pins behind a trim net that the router took 80 um
-across the sign queue's SRAM, and on two router markers between an ECO net
-and a slice's edge (SIGNOFF FAIL pcd_top, 27 passed). With pending rows for
-both, `signoff run --only routing,clocks` reads OPEN for both. The slice is unchanged and
-signed off again (SIGNOFF PASS pcd_slice, 28 passed), and at a release it
-now passes too (`signoff run --release`, SIGNOFF PASS pcd_slice with 29
-passed), since the bench's check of the exact sign latency catches the
-mutant that the top's bench missed in release 1.0. Flat timing now passes
-in both modes.
-Release 1.0 stays the release, since the eighth pass trades its setup miss
-for a worse clock slew and the router markers. The design is still **not
-signed off**, and `signoff/pending` lists every open item of the eighth pass
-with its figure and cause.
+The project's own checks pass but one: the top's clock slew at every tree
+pin, where 2 of 11,027 tree pins read 69.1 ps at SS against 60 ps, the two
+buffers behind one split gate, on a BUFx16f net that the router took about
+97 um round the sign queue's SRAM. It is listed in `signoff/pending` with its
+cause. The port budgets, flat timing in both modes, scan shift, the idle
+ratio (7.31%), cell mix and the round trip pass.
+
+### Earlier builds
+
+Release 1.0 was built from commit 698e1e9 by one `make signoff` in a clone
+with an empty build folder (runs: Release 1.0). Its slice was signed off
+(SIGNOFF PASS, 28 passed) and its top was not: setup -7.7 ps at SS and clock
+slew 64.9 ps at TT on three register clock pins (SIGNOFF FAIL, 25 passed).
+The eighth pass rebuilt the top from its clock stage at commit 1caf712
+(runs: Eighth pass): setup was met (+18.0 ps), and the top failed on clock
+slew (124.0 ps at TT, behind trim nets routed round the sign queue's SRAM)
+and on two router markers at a slice's edge (SIGNOFF FAIL, 27 passed). The
+slice's files have not changed since release 1.0.
 
 ## Targets and results
 
-All figures are from release 1.0 (commit 698e1e9, runs: Release 1.0)
-unless another run is named.
+All figures are from release 1.1 (the ninth pass, commit a035211, runs:
+Ninth pass), whose slice is that of release 1.0 (commit 698e1e9, runs:
+Release 1.0), unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.1 ps at SS, hold +9.5 ps at FF (signed off); top: setup -7.7 ps at SS (11 endpoints, open), hold +10.8 ps at FF |
-| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 423.5 to 487.3 ps at SS (mean 452.2 ps, skew 63.8 ps), slices' registers at 301.1 ps after pins at 163.7 to 165.4 ps; port skew 28.7 ps (limit 44.4 ps); clock slew at the registers 64.9 ps at TT on 3 pins (open) |
-| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 266.1 to 324.6 ps at SS (mean 301.1 ps, skew 58.5 ps), port skew 35.0 ps; own clock-slew check passes (worst tree pin 54.6 ps at SS); the top's fails on 8 tree pins (worst 113.3 ps at SS, behind two ICGx2 split gates) |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.1 ps at SS, hold +9.5 ps at FF; top: setup +21.3 ps at SS, hold +9.2 ps at FF; both signed off |
+| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 431.0 to 496.1 ps at SS (mean 464.7 ps, skew 65.1 ps, the flow's extraction), slices' registers at 292.0 ps after pins at 175.8 to 178.2 ps; port skew 31.1 ps (limit 44.4 ps); clock slew at the registers 37.0 ps at TT; the own check at every tree pin fails on 2 pins (69.1 ps at SS, open) |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 266.1 to 324.6 ps at SS (mean 301.1 ps, skew 58.5 ps), port skew 35.0 ps; own clock-slew check passes (worst tree pin 54.6 ps at SS) |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
 | lanes | 4 to 8 | 4 (runs: Trial synthesis) |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
-| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +11.8 ps (residuals, hold at FF), worst flat margin +9.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +11.8 ps (residuals, hold at FF), worst flat margin +15.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
 | slice cells (estimate) | 27,000 | 39,580 synthesized |
 | top cells (estimate) | 11,000 | 20,239 synthesized |
 | placed cells (estimate) | about 119,000 | about 178,600 synthesized, with four slices |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um (runs: RTL freeze) |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um |
-| SLVT share | at most 35% of cells | slice 7.1%, top 9.4% |
+| SLVT share | at most 35% of cells | slice 7.1%, top 10.0% |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) |
 | scan shift | every chain shifts through | slice: 8 chains; top: 48 chains, on the final netlists |
-| idle power | at most 15% of full load | 7.25% (4.96 of 68.46 mW at TT, netlist activity, sign-off's extraction) |
+| idle power | at most 15% of full load | 7.31% (5.01 of 68.51 mW at TT, netlist activity, sign-off's extraction) |
 | static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.26% on VDD and 1.37% on VSS at 170.0 mW at TT |
 | coverage | at least 90% of lines and branches | slice 100% and 100%; top 99.5% and 99.1% |
 
