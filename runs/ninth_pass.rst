@@ -297,13 +297,24 @@ Open items
      - the first tree buffer of a split gate in the west lane beside the
        sign queue's SRAM drives the next level in the east lane, and the
        router takes that BUFx16f net round the SRAM; a gate whose tree lies
-       in the other lane should move there with its first buffer, or the
-       lane step should take such nets too. A trial that moved a gate to
-       its first buffer when the two stood in different lanes moved two
-       gates on the eighth pass's placement, but not this one, whose first
-       buffer is in the gate's lane (scratch copy, not committed).
+       in the other lane should move there with its first buffer. Two
+       placement trials (below) test that; neither is committed.
 
-A placement trial of the clock stage is one clock stage on the eighth
-pass's placed top, so a change found there needs the top rebuilt from its
-clock stage (about 1 h 25 min) and signed off again (about 40 min) before it
+Two placement trials of the clock stage tried the next step, each on the
+eighth pass's placed top in a scratch copy (at 4 and at 8 threads):
+
+- A gate whose first buffer stood in the other lane moved to that buffer.
+  It moved two gates, but not ``_29818__split2``, whose first buffer lies in
+  the gate's lane and whose next tree level does not.
+- A gate whose first buffer's loads lie across a queue SRAM from it moved,
+  with that buffer, to the loads' centre. It moved four gates, among them
+  ``_29818__split2``. The BUFx16f nets with their driver in one lane and
+  every load in the other fell from 9 to 7, and ``clknet_0__29818__split2_gclk``
+  is no longer among them. Skew after the stage was 64.6 ps against 64.0 ps,
+  the slowest clock net read 49.5 ps on estimates as before, and no BUFx2 or
+  BUFx4 net crossed the lanes. The moved gates' enables cross the SRAM
+  instead, and their timing has not been read.
+
+Such a trial is one clock stage on the eighth pass's placed top, so a
+change found there needs the top rebuilt from its clock stage (about 1 h 25 min) and signed off again (about 40 min) before it
 counts.
