@@ -107,7 +107,18 @@ set_propagated_clock [all_clocks]
 # took both nets some 90 um round the crowded rows, and the gates' outputs
 # read 101 and 69 ps at SS. The first buffer now stands beside its gate, so
 # that a BUFx16f drives that wire.
+#
+# In the ninth pass one gate stood in the west lane beside the sign queue's
+# SRAM with its buffer's loads in the east lane, and the router took that
+# BUFx16f net about 97 um round the SRAM (69.1 ps at SS). A gate whose
+# buffer's loads lie across a queue SRAM in its row band therefore moves to
+# the loads' centre with its buffer, and only its enable crosses the SRAM.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} { lappend srams [$inst getBBox] }
+}
 set moved_buffers 0
+set moved_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -118,12 +129,44 @@ foreach inst [$block getInsts] {
   if {![string match BUFx* [[$buffer getMaster] getName]]} continue
   lassign [$inst getLocation] gate_x gate_y
   lassign [$buffer getLocation] x y
+
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    incr count
+  }
+  set across 0
+  if {$count} {
+    set centre_x [expr {round($sum_x / $count)}]
+    set centre_y [expr {round($sum_y / $count)}]
+    foreach box $srams {
+      set low [expr {[$box yMin] - 5 * $dbu}]
+      set high [expr {[$box yMax] + 5 * $dbu}]
+      if {$gate_y < $low || $gate_y > $high || $centre_y < $low || $centre_y > $high} continue
+      if {($gate_x < [$box xMin] && $centre_x > [$box xMax]) || ($gate_x > [$box xMax] && $centre_x < [$box xMin])} {
+        set across 1
+      }
+    }
+  }
+  if {$across} {
+    $inst setLocation $centre_x $centre_y
+    $buffer setLocation $centre_x $centre_y
+    puts "cts: gate [$inst getName] moved with its first buffer across an SRAM to its loads"
+    incr moved_gates
+    continue
+  }
+
   if {abs($x - $gate_x) + abs($y - $gate_y) < 5 * $dbu} continue
   $buffer setLocation $gate_x $gate_y
   incr moved_buffers
 }
 detailed_placement
-puts "cts: $moved_buffers first tree buffers moved beside their clock gates"
+puts "cts: $moved_buffers first tree buffers moved beside their clock gates, $moved_gates gates moved to their loads"
 
 # Long tree wires
 # With buffers at most 50 um apart the tree still has wires of 35 to 110 um,
