@@ -36,7 +36,7 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
   cell-mix clock-figures ci-place ci-place-fault early early-slice early-top \
   ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
-  check-floorplan check-floorplan-fault eco-clock-wires-fault size clean-flow FORCE \
+  check-floorplan check-floorplan-fault eco-clock-wires-fault eco-clock-arrivals-fault size clean-flow FORCE \
   ci model-check sim-check signoff-function signoff-function-slice signoff-function-top \
   scan-shift flat-timing idle-ratio
 
@@ -319,6 +319,15 @@ eco-clock-wires-fault: $(SLICE)/eco.odb tests/cases/eco_clock_wire_removed.tcl
 	    > $(BUILD)/cases/eco_clock_wire_removed.log 2>&1; then \
 	  echo "the clock-wire check passed a removed clock wire"; exit 1; fi
 	@grep "clock nets have other wires" $(BUILD)/cases/eco_clock_wire_removed.log
+
+eco-clock-arrivals-fault: $(SLICE)/eco.odb tests/cases/eco_clock_arrival_shift.tcl
+	@mkdir -p $(BUILD)/cases/clock_arrivals
+	@if LEVEL=pcd_slice OUT_DIR=$(SLICE) CASE_DIR=$(BUILD)/cases/clock_arrivals $(OPENROAD) \
+	    tests/cases/eco_clock_arrival_shift.tcl > $(BUILD)/cases/eco_clock_arrival_shift.log 2>&1; then \
+	  echo "the clock-arrival check passed a load 2 ps off"; exit 1; fi
+	@grep "rerouted, arrivals unchanged" $(BUILD)/cases/eco_clock_arrival_shift.log
+	@grep "taken as 2 ps earlier" $(BUILD)/cases/eco_clock_arrival_shift.log
+	@grep "moved beyond the other clock loads" $(BUILD)/cases/eco_clock_arrival_shift.log
 
 # Cell counts at 8 and 4 lanes, each from a copy of the RTL in build/ with
 # the package's LANES set

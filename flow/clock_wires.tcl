@@ -105,9 +105,8 @@ proc wire_change {before after} {
 # less wire), and a leaf net round a new buffer's pins (a later build:
 # 3.3 x 2.7 um, 2.51 um more wire). 5 um of clock wire adds about 0.9 fF
 # and 250 ohm, which shift no arrival by more than a quarter of a
-# picosecond. Those nets are listed; a net
-# without a wire, or one changed more, fails the check. The count returned
-# is of the nets whose wires are unchanged.
+# picosecond. Those nets are listed, and a net without a wire fails the
+# check. A net changed more is returned, for check_clock_arrivals.
 proc check_clock_wires {file} {
   set block [ord::get_db_block]
   set handle [open $file]
@@ -121,7 +120,10 @@ proc check_clock_wires {file} {
   }
   close $handle
   if {!$count} { error "no clock nets in $file" }
-  if {![llength $changed]} { return $count }
+  if {![llength $changed]} {
+    puts "eco: $count clock nets keep their wires"
+    return {}
+  }
 
   set before {}
   set handle [open $file.shapes]
@@ -130,24 +132,102 @@ proc check_clock_wires {file} {
     if {$name in $changed} { dict lappend before $name $shape }
   }
   close $handle
-  set moved {}
+  set missing {}
+  set rerouted {}
   foreach name $changed {
     set net [$block findNet $name]
     set after [expr {$net eq "NULL" ? {} : [wire_shapes $net]}]
     set old [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
     if {![llength $after] || ![llength $old]} {
-      lappend moved $name
+      lappend missing $name
       continue
     }
     lassign [wire_change $old $after] width height length x y
     puts [format "eco: clock net %s changed within %.2f x %.2f um at (%.1f, %.1f), %+.2f um of wire" \
       $name $width $height $x $y $length]
-    if {$width > 25.0 || $height > 25.0 || abs($length) > 5.0} { lappend moved $name }
+    if {$width > 25.0 || $height > 25.0 || abs($length) > 5.0} { lappend rerouted $name }
   }
-  if {[llength $moved]} {
-    puts "Error: [llength $moved] of $count clock nets have other wires after the ECO: [lrange $moved 0 9]"
+  if {[llength $missing]} {
+    puts "Error: [llength $missing] of $count clock nets have other wires after the ECO: [lrange $missing 0 9]"
     exit 1
   }
-  puts "eco: [llength $changed] clock nets changed within the tolerance"
-  return [expr {$count - [llength $changed]}]
+  puts "eco: [expr {$count - [llength $changed]}] clock nets keep their wires,\
+    [expr {[llength $changed] - [llength $rerouted]}] changed within the tolerance,\
+    [llength $rerouted] rerouted beyond it"
+  return $rerouted
+}
+
+# Clock arrivals at the loads of the clock nets, in ps, the latest of the
+# loaded corners
+proc write_clock_arrivals {file} {
+  set handle [open $file w]
+  foreach net [clock_nets] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      puts $handle [list [$net getName] $name [get_property [get_pins $name] arrival_max_rise]]
+    }
+  }
+  close $handle
+}
+
+# Extraction of the routed database, as in the ECO's extraction stage, read
+# back for timing with the built tree
+proc time_routed_wires {spef} {
+  global platform
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  set ::clock_tree_built 1
+  read_spef $spef
+  read_flow_constraints
+}
+
+# Arrivals at the loads of the rerouted clock nets
+# The ECO's reroute can give a clock net a new path where the router rips
+# it up beside new cells (the tenth pass: a leaf net of the top changed
+# within 15.4 x 28.6 um, by 1.69 um of wire). The new cells' coupling moves
+# every clock load a little as well (there, -1.46 to +2.38 ps at SS, +0.89 ps
+# on average, on the nets with their wires kept). A rerouted net passes when
+# each of its loads moves, from the arrival written before the edits to the
+# one on the new extraction, within the range of the other nets' loads. A
+# missing load, an unclocked pin or no other net fails.
+proc check_clock_arrivals {file names} {
+  set wanted {}
+  foreach name $names { dict set wanted $name 1 }
+  set shifts {0 {} 1 {}}
+  set bad {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    lassign $line net pin arrival
+    set pins [get_pins $pin]
+    set now [expr {[llength $pins] ? [get_property $pins arrival_max_rise] : "missing"}]
+    if {![string is double -strict $now] || ![string is double -strict $arrival]} {
+      lappend bad "$pin ($arrival before, $now after)"
+      continue
+    }
+    dict lappend shifts [dict exists $wanted $net] [list $pin [expr {$now - $arrival}]]
+  }
+  close $handle
+  set rerouted [dict get $shifts 1]
+  set others [lmap item [dict get $shifts 0] { lindex $item 1 }]
+  if {![llength $rerouted]} { error "no arrivals for [lrange $names 0 9] in $file" }
+  if {![llength $others]} { error "no arrivals of other clock nets in $file" }
+  set low [tcl::mathfunc::min {*}$others]
+  set high [tcl::mathfunc::max {*}$others]
+  set moved [lmap item $rerouted { lindex $item 1 }]
+  puts [format "eco: %d loads of %d rerouted clock nets moved by %+.2f to %+.2f ps, the other %d loads by %+.2f to %+.2f ps" \
+    [llength $rerouted] [llength $names] [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved] \
+    [llength $others] $low $high]
+  foreach item $rerouted {
+    lassign $item pin shift
+    if {$shift < $low - 0.01 || $shift > $high + 0.01} { lappend bad [format "%s (%+.2f ps)" $pin $shift] }
+  }
+  if {[llength $bad]} {
+    puts "Error: [llength $bad] loads of rerouted clock nets moved beyond the other clock loads after the ECO: [lrange $bad 0 9]"
+    exit 1
+  }
 }

@@ -54,6 +54,7 @@ foreach net [clock_nets] {
 }
 set_dont_use [get_lib_cells {SDFH* DFFHQN*}]
 write_clock_wires $out/eco_clock_wires.txt
+write_clock_arrivals $out/eco_clock_arrivals.txt
 puts "eco: [llength [clock_nets]] clock nets and $clock_cells tree cells held"
 
 # Repair

@@ -36,5 +36,11 @@ detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -verbose 1
 # The routed database is kept under another name if the check fails, for
 # the inspection of the changed clock wires.
 write_db $out/eco_routed.odb
-puts "eco: [check_clock_wires $out/eco_clock_wires.txt] clock nets keep their wires"
+set rerouted [check_clock_wires $out/eco_clock_wires.txt]
+
+# A clock net rerouted beyond the tolerance is judged by its loads' arrivals.
+if {[llength $rerouted]} {
+  time_routed_wires $out/eco_route_check.spef
+  check_clock_arrivals $out/eco_clock_arrivals.txt $rerouted
+}
 file rename -force $out/eco_routed.odb $out/eco.odb
