@@ -158,7 +158,7 @@ $(BUILD)/$(1)/repair_timing.sha: $(BUILD)/$(1)/cts.odb flow/repair_timing.tcl $(
 $(BUILD)/$(1)/repair_timing.odb: $(BUILD)/$(1)/repair_timing.sha
 	$$(call run_stage,$(1),repair_timing,$(OPENROAD) flow/$(if $(filter pcd_top,$(1)),repair_timing_top,repair_timing).tcl)
 
-$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/repair_timing.odb flow/$(5).tcl $(OR_SETUP) $(2) $(3) \
+$(BUILD)/$(1)/global_route.sha: $(BUILD)/$(1)/repair_timing.odb flow/$(5).tcl flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
   $(if $(filter pcd_top,$(1)),flow/top_legalize.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/global_route.odb: $(BUILD)/$(1)/global_route.sha

@@ -58,8 +58,12 @@ write_clock_arrivals $out/eco_clock_arrivals.txt
 puts "eco: [llength [clock_nets]] clock nets and $clock_cells tree cells held"
 
 # Repair
+# Slews are repaired to 5% below the limit, since the reroute and the setup
+# repair's cell swaps that follow can add a little. In a clean build the
+# slice's ECO left a BUFx10 net with 52 loads at 251.8 ps at FF against
+# 250 ps.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 5
 # Setup is repaired to 20 ps and hold may not take it below that, since the
 # reroute reads worse than the edit's estimate on the changed nets. In slice
 # run 9 four hold buffers that the ECO added on ld_data[118] left setup at

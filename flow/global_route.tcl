@@ -5,6 +5,23 @@ set ::clock_tree_built 1
 set block [ord::get_db_block]
 set top_layer [expr {$level eq "pcd_slice" ? "M6" : "M7"}]
 
+# Clock nets on the clock layers
+# The global router keeps a net to the clock layers (M4 up) only when the net
+# is typed as a clock. Nets that the clock stages make with insert_buffer,
+# the trunk from the port with its repeaters and the delay chain of the
+# ungated registers, come out as signal nets: in a clean build the slice's
+# trunk then ran on M2 and M3, every gated register clocked 17 ps later and
+# the ungated ones did not, and sign-off's port skew read 50.8 ps.
+source $flow_dir/clock_wires.tcl
+set typed 0
+foreach net [clock_nets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr typed
+  }
+}
+puts "global_route: $typed clock nets typed as clocks"
+
 # A quarter of each layer's tracks is kept back for the detailed router.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 

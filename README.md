@@ -117,9 +117,11 @@ hand-off views, runs the sign-off command at both levels (the slice's while
 the top is built) and then the project's own checks, and fails at the end if
 any part failed. It takes about four hours on 15 cores and runs outside CI.
 Both levels end with the ECO stage on extracted wires, which keeps every
-routed wire but those of the nets it changes and fails if a clock wire
-changed by more than a small reroute (a 25 um box and 5 um of wire); the
-top takes it in two rounds, and `TOP_ECO=0` finishes the top from its routed
+routed wire but those of the nets it changes. A clock net whose wire
+changed by more than a small reroute (a 25 um box and 5 um of wire) is
+extracted again, and the stage fails unless each of its loads' arrivals
+moved within the range of the other clock loads. The
+top takes the ECO in two rounds, and `TOP_ECO=0` finishes the top from its routed
 database for comparison. `make signoff SIGNOFF_ARGS=--record` also writes
 `runs/signoff.csv`.
 
@@ -130,7 +132,7 @@ final layouts and netlists `make scan-shift`, `make flat-timing`,
 `make port-budgets`, `make idle-ratio`, `make cell-mix`, `make clock-slew`,
 `make roundtrip-netlist` and `make clock-figures`, each with a fault case
 that must fail (`make clock-slew-fault`, `make roundtrip-netlist-fault`,
-`make eco-clock-wires-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
+`make eco-clock-wires-fault`, `make eco-clock-arrivals-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
 default); runs repeat exactly only at a fixed count.
 `tests/run_bench.sh` runs the testbench alone. Stages are redone when the
 content of their inputs changes.
