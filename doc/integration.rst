@@ -272,7 +272,7 @@ the trunk. The common delay is set when the tree is built, so that the top's
 registers reach the slices' registers, and the top's leaves are then trimmed
 to no earlier than the slices' register mean less 5 ps.
 
-In the final layouts of release 1.1, on the flow's own extraction, the
+In the final layouts of release 1.2, on the flow's own extraction, the
 arrivals are:
 
 .. list-table::
@@ -282,14 +282,14 @@ arrivals are:
      - SS (ps)
      - FF (ps)
    * - slice ``clk`` pins, after the top's port
-     - 175.8 to 178.2
-     - 119.1 to 121.4
+     - 169.1 to 171.2
+     - 114.3 to 116.1
    * - slice registers, after the slice's pin
      - 266.1 to 324.6 (mean 301.1)
      - 176.4 to 213.5 (mean 197.6)
    * - top registers, after the port
-     - 431.0 to 496.1 (mean 464.7)
-     - 283.4 to 332.4 (mean 305.9)
+     - 426.5 to 489.3 (mean 458.8)
+     - 280.4 to 324.7 (mean 301.7)
 
 The slice's timing views carry the mean insertion delay at each corner
 (292.0 ps at SS, 232.5 ps at TT and 202.4 ps at FF, written beside the
@@ -314,27 +314,27 @@ on a missing or negative figure. Setup is at SS and hold at FF.
    * - ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en`` (in)
      - 550 ps, 311 ps, -5 ps
      - +18.7, +13.2
-     - +219.9, +25.4
+     - +200.7, +30.2
    * - ``res_valid``, ``res_context``, ``res_data`` (in)
      - 450 ps, 411 ps, -5 ps
      - +78.5, +11.8
-     - +339.2, +48.8
+     - +339.4, +48.1
    * - ``psum_*``, ``sign_*`` (out)
      - 500 ps, 361 ps, -45 ps
      - +96.4, +14.7
-     - +194.3, +15.1
+     - +199.7, +14.7
    * - ``scan_in[7:0]`` (in, shift)
      - 5.0 ns, 4.97 ns, -25 ps
      - +4,629.8, +25.0
-     - +4,896.7, +61.1
+     - +4,907.9, +60.9
    * - ``scan_out[7:0]`` (out, shift)
      - 5.0 ns, 4.97 ns, -35 ps
      - +4,741.4, +21.7
-     - +4,974.3, +94.0
+     - +4,977.0, +90.1
 
-The figures are from release 1.1, the flat ones from its run of flat
-timing, which passes in both modes (run records, Ninth pass). The
-slice-alone figures are the slice's of release 1.0, whose files release 1.1
+The figures are from release 1.2, the flat ones from its run of flat
+timing, which passes in both modes (run records, Tenth pass). The
+slice-alone figures are the slice's of release 1.0, whose files release 1.2
 keeps. The slice's sign-off configuration carries the same
 budgets as its constraints.
 

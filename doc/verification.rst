@@ -211,7 +211,7 @@ Checks on the layout
 --------------------
 
 Sign-off runs the bench on the synthesized and the final netlists (24 runs
-at each level) and measures coverage, and in the release 1.0 and 1.1 builds
+at each level) and measures coverage, and in the release 1.0, 1.1 and 1.2 builds
 both levels pass both checks (100% of lines and branches at the slice, 99.5% and
 99.1% at the top). The project's own checks on the layout are the scan
 shift simulation through every chain (``make scan-shift``), flat timing
@@ -221,9 +221,17 @@ idle-power ratio (``make idle-ratio``), the threshold-voltage mix and
 utilization (``make cell-mix``), the clock-tree slew at every tree pin
 (``make clock-slew``), the round trip on the final netlists (``make
 roundtrip-netlist``) and the floorplan check on placed levels (``make
-check-floorplan``). Their results on release 1.0 and on release 1.1 are in
-the run records (runs, Release 1.0, Own checks, and Ninth pass, Own
-checks).
+check-floorplan``). Their results on releases 1.0, 1.1 and 1.2 are in
+the run records (runs, Release 1.0, Own checks, Ninth pass, Own checks, and
+Tenth pass, Own checks).
+
+The ECO stage at both levels checks that the clock tree keeps its wires.
+A clock net whose wire changed by more than a small reroute (a 25 um box or
+5 um of wire) is taken again from a new extraction, and its loads' arrivals
+must have moved within the range of the other clock loads. ``make
+eco-clock-wires-fault`` (a removed clock wire) and ``make
+eco-clock-arrivals-fault`` (a rerouted net with one load 2 ps off) must
+fail.
 
 Flat timing runs in OpenSTA, which passes no rising edge through a clock
 gate whose enable or test enable is held at 1. A shift session therefore

@@ -321,6 +321,24 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows)
      - 4,873
+   * - `Tenth pass`_, top, sign-off
+     - top
+     - final
+     - +16.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,867
+   * - `Tenth pass`_, clean build's slice, sign-off
+     - slice
+     - final
+     - +22.3
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (36 of 154 windows)
+     - 5,318
 
 The records:
 
@@ -337,6 +355,7 @@ The records:
 - `Release 1.0`_
 - `Eighth pass`_
 - `Ninth pass`_
+- `Tenth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -351,3 +370,4 @@ The records:
 .. _Release 1.0: release.rst
 .. _Eighth pass: eighth_pass.rst
 .. _Ninth pass: ninth_pass.rst
+.. _Tenth pass: tenth_pass.rst

@@ -29,17 +29,17 @@ pcd_top,bench_idle_start_ns,2686.2
 pcd_top,bench_lanes,4
 pcd_top,bench_workload_end_ns,23340.6
 pcd_top,bench_workload_start_ns,5154.4
-pcd_top,cell_area_um2,4872.69
+pcd_top,cell_area_um2,4866.59
 pcd_top,core_area_um2,69893.7
 pcd_top,die_area_um2,70467
 pcd_top,excepted_endpoints,264
 pcd_top,exceptions,12
-pcd_top,hold_slack_ns,0.0092
+pcd_top,hold_slack_ns,0.008814
 pcd_top,lane_cycles_per_vector,2048
 pcd_top,max_delays_ns,0.888
 pcd_top,period_ns,0.888
-pcd_top,power_mw,170.007
-pcd_top,setup_slack_ns,0.021314
+pcd_top,power_mw,170.035
+pcd_top,setup_slack_ns,0.016649
 pcd_top,synth_cells,20239
 pcd_top,timed_endpoints,29692
-pcd_top,wire_length_um,355615
+pcd_top,wire_length_um,356404

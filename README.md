@@ -10,36 +10,50 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the final top of release 1.1 with its four slices inside
+The picture shows the final top of release 1.2 with its four slices inside
 their outlines (queue SRAMs at the spine's ends, the hub between the slices'
 hub ends, the slices' port edges facing the spine); `make picture` draws
 both levels from their final layouts.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of the ninth pass (runs: Ninth pass): the flow at
-commit 12460b8 and the pending rows of a035211, in the clone of release 1.0
-with its build folder, the thread count fixed at 8. Make's content stamps
-kept the slice and the top's stages up to placement; `make top-final`
-rebuilt the top from its clock stage, and `make signoff-top` signed it off.
+Release 1.2 is the build of the tenth pass (runs: Tenth pass): the flow at
+commit 7d41233, in the clone of releases 1.0 and 1.1 with its build folder,
+the thread count fixed at 8. Make's content stamps kept the slice and the
+top's stages up to placement; `make top-final` rebuilt the top from its
+clock stage, and `make signoff-top` signed it off.
 
 Both levels are signed off by the sign-off command:
 
-- top: SIGNOFF PASS pcd_top, 29 passed, with setup +21.3 ps at SS, hold
-  +9.2 ps at FF, clock slew at the registers 37.0 ps at TT, no router
+- top: SIGNOFF PASS pcd_top, 29 passed, with setup +16.6 ps at SS, hold
+  +8.8 ps at FF, clock slew at the registers 49.3 ps at TT, no router
   marker, IR drop 1.37%, 170.0 mW at TT;
 - slice: SIGNOFF PASS pcd_slice, 28 passed, from the eighth pass on the same
   slice files, which the top's levels check read.
 
 At a release the slice reads SIGNOFF PASS with 29 passed (eighth pass, same
-files) and the top SIGNOFF PASS with 30 passed (runs: Ninth pass, Release run).
+files) and the top SIGNOFF PASS with 30 passed (runs: Tenth pass, Release run).
 
-The project's own checks pass but one: the top's clock slew at every tree
-pin, where 2 of 11,027 tree pins read 69.1 ps at SS against 60 ps, the two
-buffers behind one split gate, on a BUFx16f net that the router took about
-97 um round the sign queue's SRAM. It is listed in `signoff/pending` with its
-cause. The port budgets, flat timing in both modes, scan shift, the idle
-ratio (7.31%), cell mix and the round trip pass.
+Every one of the project's own checks passes on this build: the clock slew
+at every tree pin (top worst 56.5 ps at SS, slice 54.6 ps), the port
+budgets, flat timing in both modes, scan shift, the idle ratio (7.35%), cell
+mix and the round trip. `signoff/pending` lists nothing.
+
+The build is not one `make signoff` from a clean checkout. A clean build of
+the later flow (commit 3b8c50a, which types the clock stages' own nets as
+clocks and repairs slews to 5% under the limit in the ECO) signed off its
+slice (SIGNOFF PASS, 28 passed), and its top stopped at global routing with
+10 overflows at the mouth of a channel between two slices, where the placer
+had put clock buffers (runs: Tenth pass, Clean build). The design is
+therefore not yet signed off from a clean checkout.
+
+### Release 1.1
+
+Release 1.1 was the build of the ninth pass (runs: Ninth pass), the flow at
+commit 12460b8. Both levels read SIGNOFF PASS (the top 29 passed, 30 at its
+release run), and one own check failed: the top's clock slew at 2 of 11,027
+tree pins (69.1 ps at SS), on a BUFx16f net that the router took about 97 um
+round the sign queue's SRAM.
 
 ### Earlier builds
 
@@ -55,28 +69,28 @@ slice's files have not changed since release 1.0.
 
 ## Targets and results
 
-All figures are from release 1.1 (the ninth pass, commit a035211, runs:
-Ninth pass), whose slice is that of release 1.0 (commit 698e1e9, runs:
+All figures are from release 1.2 (the tenth pass, commit 7d41233, runs:
+Tenth pass), whose slice is that of release 1.0 (commit 698e1e9, runs:
 Release 1.0), unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.1 ps at SS, hold +9.5 ps at FF; top: setup +21.3 ps at SS, hold +9.2 ps at FF; both signed off |
-| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 431.0 to 496.1 ps at SS (mean 464.7 ps, skew 65.1 ps, the flow's extraction), slices' registers at 292.0 ps after pins at 175.8 to 178.2 ps; port skew 31.1 ps (limit 44.4 ps); clock slew at the registers 37.0 ps at TT; the own check at every tree pin fails on 2 pins (69.1 ps at SS, open) |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.1 ps at SS, hold +9.5 ps at FF; top: setup +16.6 ps at SS, hold +8.8 ps at FF; both signed off |
+| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 426.5 to 489.3 ps at SS (mean 458.8 ps, skew 62.9 ps, the flow's extraction), slices' registers at 292.0 ps after pins at 169.1 to 171.2 ps; port skew 29.6 ps (limit 44.4 ps); clock slew at the registers 49.3 ps at TT; the own check at every tree pin passes (worst 56.5 ps at SS) |
 | slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 266.1 to 324.6 ps at SS (mean 301.1 ps, skew 58.5 ps), port skew 35.0 ps; own clock-slew check passes (worst tree pin 54.6 ps at SS) |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
 | lanes | 4 to 8 | 4 (runs: Trial synthesis) |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
-| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +11.8 ps (residuals, hold at FF), worst flat margin +15.1 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +11.8 ps (residuals, hold at FF), worst flat margin +14.7 ps (outputs, hold at FF) (integration notes, Slice boundary) |
 | slice cells (estimate) | 27,000 | 39,580 synthesized |
 | top cells (estimate) | 11,000 | 20,239 synthesized |
 | placed cells (estimate) | about 119,000 | about 178,600 synthesized, with four slices |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um (runs: RTL freeze) |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um |
-| SLVT share | at most 35% of cells | slice 7.1%, top 10.0% |
+| SLVT share | at most 35% of cells | slice 7.1%, top 9.8% |
 | scan chains | at most about 500 flops | 325 (slice), 416 (top) |
 | scan shift | every chain shifts through | slice: 8 chains; top: 48 chains, on the final netlists |
-| idle power | at most 15% of full load | 7.31% (5.01 of 68.51 mW at TT, netlist activity, sign-off's extraction) |
+| idle power | at most 15% of full load | 7.35% (5.04 of 68.54 mW at TT, netlist activity, sign-off's extraction) |
 | static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.26% on VDD and 1.37% on VSS at 170.0 mW at TT |
 | coverage | at least 90% of lines and branches | slice 100% and 100%; top 99.5% and 99.1% |
 
@@ -115,7 +129,9 @@ The checks run side by side within 15 cores, each with its log in
 `make signoff` rebuilds both levels from a clean checkout to GDS, writes the
 hand-off views, runs the sign-off command at both levels (the slice's while
 the top is built) and then the project's own checks, and fails at the end if
-any part failed. It takes about four hours on 15 cores and runs outside CI.
+any part failed. It takes about five hours at 8 threads and runs outside CI (runs: Tenth
+pass: the slice about 1 h 40 min, the top about 2 h, the top's sign-off
+40 min and the own checks about an hour).
 Both levels end with the ECO stage on extracted wires, which keeps every
 routed wire but those of the nets it changes. A clock net whose wire
 changed by more than a small reroute (a 25 um box and 5 um of wire) is
