@@ -322,13 +322,18 @@ y = 135.1 to 146.5 um::
 The placer had put a leaf clock buffer (``clkbuf_leaf_30_clock_root5383``,
 at 147.3, 144.6 um) and the first buffers of a split gate in that channel,
 beside the hub's logic there, and their clock nets cross the routing cells
-along ``u_slice3``'s edge, which have no free track on the clock layers. Its wire estimate was
-432,043 um against 406,908 um in the tenth pass's top, whose placement had
-left that spot clear. The placements differ because the top places against
+along ``u_slice3``'s edge, which have no free track on the clock layers. Between x = 145 and
+150 um and y = 135 and 147 um this top had 223 cells after its repair
+stage, 29 of them clock buffers, gates or trim cells, against 204 and 12 in
+the tenth pass's top, and its global route was 432,043 um long against
+406,908 um. The placements differ because the top places against
 the slice's timing views, and this build's slice is another one. The make
 run tried the stage again for the hand-off views and got the same overflow.
 The top's own trunk nets, which this build typed as clocks, are not among
-the overflowing nets. The next step is to keep the channels' mouths free of
+the overflowing nets. A trial of the same stage on the same placed top,
+with the typing left out at the top, still overflowed at the same spot,
+with 6 overflows (3 horizontal at most) on signal nets only, so the cause is
+the placement at the channel's mouth. The next step is to keep the channels' mouths free of
 clock buffers and to hold the top's cell density there below the rest of
 the spine, then to build the clean top again.
 
