@@ -364,6 +364,10 @@ it, so ``signoff/pending`` lists nothing. Open for the closure are:
      - two builds of the slice from the same inputs at 8 threads gave other
        databases from the repair stage on; the cause inside the tools was
        not looked for, and each build is signed off on its own
+   * - the ECO's arrival check
+     - its bar is the range of the other clock loads, so an ECO that moved
+       every clock load far would pass a rerouted net with them; only
+       sign-off's timing would then show it
    * - the top's trunk in the tenth pass
      - built before the clock nets were typed, so its 9 trunk nets were
        routed as signal nets; the top met its limits with them, and a
