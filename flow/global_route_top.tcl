@@ -23,8 +23,13 @@ foreach net [clock_nets] {
 }
 puts "global_route: $typed clock nets typed as clocks"
 
-# A quarter of each layer's tracks is kept back for the detailed router.
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The global router leaves 22% of each layer's tracks to the detailed router.
+# The hub's cells in the two channels between the north and south slices
+# reach the spine only over the channels' horizontal tracks, and with a
+# quarter kept back a clean build overflowed by one track in 10 gcells at
+# the east channel's mouth. Placements that kept the first 5 or 10 um of
+# each channel clear moved the overflow to the new mouth.
+set_global_routing_layer_adjustment M2-$top_layer 0.22
 
 # The router stops with an error on any overflow, so a congested run never
 # reaches detailed routing.
