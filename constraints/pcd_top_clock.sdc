@@ -19,6 +19,9 @@ set_timing_derate -late 1.05
 # The queue SRAMs have only a typical view, so they take a wider derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# So do the slices' channel SRAMs, which a flat timing of the top reaches.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # Crossings between the APB and core clocks
 # The clocks are asynchronous, and every path between them ends on a

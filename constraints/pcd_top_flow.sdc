@@ -10,9 +10,9 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 # scan_en switches only with the 100 MHz scan clock and test_mode only
 # between tests, so their paths get the shift period in the flow. The bound
 # is a maximum delay, because the core-to-APB crossing bound would otherwise
-# take their paths into the APB registers.
+# take their paths into the APB registers. Hold keeps its check at the
+# launch edge, so placement repairs it.
 set_max_delay 9768 -from [get_ports {scan_en test_mode}]
-set_multicycle_path -hold 10 -from [get_ports {scan_en test_mode}]
 
 # The scan ports carry data only while scan_en shifts, so the flow gives
 # their paths the shift period and keeps their hold check.

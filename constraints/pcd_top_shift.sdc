@@ -1,9 +1,25 @@
 set core_period 10000
 source [file join [file dirname [info script]] pcd_top_clock.sdc]
 
-# Shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode: reset synchronizers bypassed and slice gates held open
-set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes its scan input. The case analysis sits on
+# the flops' SE pins and not on scan_en or test_mode, because the timer passes
+# no clock through a clock gate whose SE or ENA is held at 1: scan_en drives
+# the clock gates' SE and test_mode holds the slices' root gates open. The
+# synthesized netlist has no scan flops yet, since the scan stage adds them
+# after the floorplan.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
 
 source [file join [file dirname [info script]] pcd_top_ports.sdc]
+
+# Test inputs
+# scan_en and test_mode are therefore free, so both values of each are timed,
+# the reset synchronizers' bypass among them, at the shift period.
+set_input_delay {*}$core_outside -max 4500 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+# Both reach APB registers too: scan_en the APB clock gates and test_mode the
+# APB reset's bypass. Neither changes during a shift, so those paths take the
+# shift period rather than the crossings' one core cycle.
+set_max_delay 9768 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]

@@ -41,19 +41,17 @@ module pcd_apb_registers (
   localparam logic [9:0] STATUS_WORD = 10'h005;
 
   // Status synchronizers
-  // Each resets to the value that the core shows while it is in reset.
-  localparam logic [6:0] STATUS_RESET = 7'b000_0110;
+  // They have no reset, so that they carry the core's state through an APB
+  // reset: apb_pready rises before a reset value would have been replaced.
   logic [6:0] status_core;
   logic [6:0] status;
 
   assign status_core = {load_pending, context_busy, sign_queue_empty, symbol_queue_empty, core_ready};
 
   for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_status
-    pcd_synchronizer #(
-      .RESET_VALUE (STATUS_RESET[bit_index])
-    ) u_synchronizer (
+    pcd_synchronizer u_synchronizer (
       .clk      (apb_clk),
-      .reset    (apb_reset),
+      .reset    (1'b0),
       .data_in  (status_core[bit_index]),
       .data_out (status[bit_index])
     );

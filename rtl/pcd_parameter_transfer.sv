@@ -1,9 +1,11 @@
 // Parameter transfer from the APB domain to the core
 // A commit copies the staged set into transfer registers and raises the
-// request, which the core synchronizes. The core takes the whole set in the
-// edge after it first sees the request and answers with the acknowledge, and
-// both lines then fall again in turn. The transfer registers have no reset and
-// change only while no transfer is pending, so neither reset can tear a set.
+// request. The core takes the whole set in the edge after it first sees the
+// request and raises the acknowledge, and both lines then fall again in turn.
+// A core reset clears the active set but not the handshake: the core keeps a
+// copy of the set it took and loads it again when the reset ends, as long as
+// the APB side may still show the commit pending, and it lowers the
+// acknowledge only while it holds the set.
 module pcd_parameter_transfer (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
@@ -24,6 +26,8 @@ module pcd_parameter_transfer (
   import pcd_pkg::*;
 
   // Transfer registers
+  // They have no reset and change only while no transfer is pending, so
+  // neither reset can tear a set.
   logic [7:0] transfer_tau;
   logic [7:0] transfer_beta;
   logic [11:0] transfer_rho;
@@ -60,21 +64,26 @@ module pcd_parameter_transfer (
 
   assign commit_pending = request | acknowledge_apb;
 
-  // Request arming
-  // The core reset can end before the APB reset has cleared a request flop
-  // that powered up high, and the core would then take a random set. So we
-  // count a request only once the APB reset pin has been seen low and the
-  // request line low after it. The core reset leaves this flag alone, so a
-  // commit written during a core reset still completes.
+  // Core side of the handshake
+  // The core reset leaves these synchronizers alone, so the core sees the
+  // request and the APB side's copy of the acknowledge right after its reset.
   logic request_core;
+  logic acknowledge_seen;
   logic apb_rst_n_core;
-  logic request_armed;
+  logic apb_reset_core;
 
   pcd_synchronizer u_request_synchronizer (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (1'b0),
     .data_in  (request),
     .data_out (request_core)
+  );
+
+  pcd_synchronizer u_acknowledge_seen_synchronizer (
+    .clk      (clk),
+    .reset    (1'b0),
+    .data_in  (acknowledge_apb),
+    .data_out (acknowledge_seen)
   );
 
   pcd_synchronizer u_apb_reset_synchronizer (
@@ -84,29 +93,90 @@ module pcd_parameter_transfer (
     .data_out (apb_rst_n_core)
   );
 
+  assign apb_reset_core = ~apb_rst_n_core;
+
+  // Request arming
+  // The core reset can end before the APB reset has cleared a request flop
+  // that powered up high, and the core would then take a random set. So we
+  // count a request only once the APB reset pin has been seen low and the
+  // request line low after it.
+  logic request_armed;
+
   always_ff @(posedge clk) begin
-    if (!apb_rst_n_core) begin
+    if (apb_reset_core) begin
       request_armed <= 1'b0;
     end else if (!request_core) begin
       request_armed <= 1'b1;
     end
   end
 
-  // Acknowledge and active set
+  // Acknowledge and reload
+  // owed stays set from the take until the core has seen the APB side's
+  // COMMIT fall, since the APB side learns of a core reset only after its
+  // synchronizer delay. A core reset in that time marks the set for reload.
+  logic take;
+  logic release_request;
+  logic owed;
+  logic reload;
+
+  assign take = !reset && request_core && !acknowledge && request_armed;
+  assign release_request = !reset && !request_core && acknowledge && !reload;
+
+  always_ff @(posedge clk) begin
+    if (apb_reset_core) begin
+      acknowledge <= 1'b0;
+      owed <= 1'b0;
+      reload <= 1'b0;
+    end else begin
+      if (take) begin
+        acknowledge <= 1'b1;
+      end else if (release_request) begin
+        acknowledge <= 1'b0;
+      end
+
+      if (take) begin
+        owed <= 1'b1;
+      end else if (!acknowledge && !request_core && !acknowledge_seen) begin
+        owed <= 1'b0;
+      end
+
+      if (reset) begin
+        reload <= reload | owed;
+      end else begin
+        reload <= 1'b0;
+      end
+    end
+  end
+
+  // Active set and its copy
+  logic [7:0] held_tau;
+  logic [7:0] held_beta;
+  logic [11:0] held_rho;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      held_tau <= transfer_tau;
+      held_beta <= transfer_beta;
+      held_rho <= transfer_rho;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      acknowledge <= 1'b0;
       core_ready <= 1'b0;
       active_tau <= TAU_RESET;
       active_beta <= BETA_RESET;
       active_rho <= RHO_RESET;
     end else begin
-      acknowledge <= request_core;
       core_ready <= 1'b1;
-      if (request_core && !acknowledge && request_armed) begin
+      if (take) begin
         active_tau <= transfer_tau;
         active_beta <= transfer_beta;
         active_rho <= transfer_rho;
+      end else if (reload) begin
+        active_tau <= held_tau;
+        active_beta <= held_beta;
+        active_rho <= held_rho;
       end
     end
   end

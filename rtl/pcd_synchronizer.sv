@@ -1,7 +1,5 @@
 // Two-flop synchronizer for a single level signal
-module pcd_synchronizer #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module pcd_synchronizer (
   input  logic clk,
   input  logic reset,
   input  logic data_in,
@@ -13,8 +11,8 @@ module pcd_synchronizer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
     end else begin
       stage1 <= data_in;
       stage2 <= stage1;

@@ -45,33 +45,7 @@ if {$top_spef ne ""} {
 } else {
   puts "FLAT clocks ideal, no parasitics"
 }
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
-# and shift mode holds both: SE through scan_en, and ENA of the slices' root
-# gates through test_mode. A shift session therefore reads the shift
-# constraints without their case analysis, which covers every shift path and
-# some functional ones, at the shift period. The case analysis must be gone
-# before the port budgets are set, since they count from the register
-# nearest the mean arrival: with it, the gated registers had no clock and the
-# APB inputs counted from an ungated register 44 ps before the registers
-# that capture them (top pass 6).
-if {$mode eq "shift"} {
-  set file [open $constraints_dir/pcd_top_shift.sdc]
-  set lines [split [read $file] \n]
-  close $file
-  set kept [lsearch -all -inline -not -regexp $lines {^set_case_analysis }]
-  if {[llength $lines] - [llength $kept] != 2} {
-    error "FLAT FAIL: the shift constraints hold [expr {[llength $lines] - [llength $kept]}] ports by case analysis, not scan_en and test_mode"
-  }
-  set text [string map [list {[file dirname [info script]]} $constraints_dir] [join $kept \n]]
-  if {[regexp {info script} $text]} { error "FLAT FAIL: the shift constraints name their folder in an unknown way" }
-  set free $out.free.sdc
-  set file [open $free w]
-  puts $file $text
-  close $file
-  read_sdc $free
-} else {
-  read_sdc $constraints_dir/pcd_top_$mode.sdc
-}
+read_sdc $constraints_dir/pcd_top_$mode.sdc
 if {$top_spef ne ""} {
   set_propagated_clock [all_clocks]
   read_parasitics

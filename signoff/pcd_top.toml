@@ -59,6 +59,20 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
@@ -128,12 +142,24 @@ reason = "commit request, a level held until acknowledged"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_parameter_transfer.acknowledge_reg"]
-reason = "commit acknowledge, a level that follows the synchronized request"
+reason = "commit acknowledge, a level that rises when the core takes the set and falls once the request has fallen and the core holds the set"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_parameter_transfer.u_acknowledge_synchronizer.data_out_reg"]
+reason = "the APB side's copy of the acknowledge, read back by the core to learn that COMMIT has fallen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_parameter_transfer.transfer_*"]
 reason = "the transfer registers hold the committed set while the request is pending, and the core loads it on the synchronized request"
+
+# Test inputs in the shift mode, where both are free
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+modes = ["shift"]
+reason = "scan_en keeps one value through each shift or capture cycle and test_mode through a whole test, so their paths into the APB registers take the shift period"
 
 # Scan inputs in the functional mode, where their paths are false
 [[crossing]]
