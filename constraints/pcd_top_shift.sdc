@@ -16,10 +16,8 @@ source [file join [file dirname [info script]] pcd_top_ports.sdc]
 
 # Test inputs
 # scan_en and test_mode are therefore free, so both values of each are timed,
-# the reset synchronizers' bypass among them, at the shift period.
-set_input_delay {*}$core_outside -max 4500 [get_ports {scan_en test_mode}]
+# the reset synchronizers' bypass among them. Their paths into the APB
+# registers (the APB clock gates and the APB reset's bypass) are crossings,
+# which keep their one core cycle.
+set_input_delay {*}$core_outside -max 355 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-# Both reach APB registers too: scan_en the APB clock gates and test_mode the
-# APB reset's bypass. Neither changes during a shift, so those paths take the
-# shift period rather than the crossings' one core cycle.
-set_max_delay 9768 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks apb_clk]

@@ -111,7 +111,7 @@ Ports and power
      - 4.5 ns in and out, in shift mode only
    * - ``scan_en``, ``test_mode``
      - north
-     -
+     - 355 ps in, in shift mode only
    * - ``sgn_*``
      - south
      - 445 ps in and out (DAC serializers)
@@ -258,8 +258,13 @@ INUYAMA-PCD specification, Port budgets.
      - 4.97 ns
      - -35 ps
 
-``scan_en`` and ``test_mode`` are held by case analysis in each mode and
-need only settle within the shift period. The top times its side of every
+The functional mode holds ``scan_en`` and ``test_mode`` at 0 by case
+analysis. The shift mode holds the scan flops' SE pins at 1 instead and
+leaves both inputs free, with 5.0 ns outside the slice (355 ps at the top,
+where they also reach the APB registers),
+because the timer passes no clock edge through a clock gate whose SE or ENA
+is held at 1. Both values of each are then timed at the shift period, and
+every scan flop has a clock. The top times its side of every
 boundary path against the slice's timing views, and the flat timing of both
 netlists checks the whole path again.
 

@@ -51,25 +51,26 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
+# The test inputs, free in shift mode, before the scan ports that would take them
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 0.355]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift"]
+input_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -159,7 +160,7 @@ reason = "the transfer registers hold the committed set while the request is pen
 scheme = "static"
 from = ["scan_en", "test_mode"]
 modes = ["shift"]
-reason = "scan_en keeps one value through each shift or capture cycle and test_mode through a whole test, so their paths into the APB registers take the shift period"
+reason = "scan_en keeps one value through each shift or capture cycle and test_mode through a whole test; their paths into the APB registers keep the crossings' bound"
 
 # Scan inputs in the functional mode, where their paths are false
 [[crossing]]
