@@ -11,7 +11,8 @@ Top ports
 ---------
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``,
-and APB ports on the rising edge of ``apb_clk``.
+and APB ports on the rising edge of ``apb_clk``. Both clocks run at the
+periods of the specification's Clocks and modes, with any phase between them.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,8 @@ Symbol vectors
 Each symbol beat is one vector. The symbol queue holds up to 256 waiting
 vectors (accepted and not yet started), and ``sym_tready`` is high in a cycle
 exactly when fewer than 256 are waiting at the start of that cycle and the
-core is out of reset. Vectors start in acceptance order, each in the first
+core is out of reset. A starting vector stops counting as waiting in the
+second cycle after its first slot begins. Vectors start in acceptance order, each in the first
 forward slot of a free context at which all of these hold:
 
 - the vector is at the head of the symbol queue;
@@ -119,6 +121,9 @@ forward slot of a free context at which all of these hold:
   queue);
 - every channel-load beat for the vector's bank that was accepted before the
   vector has been written (rule L2 below).
+
+A rule that comes to hold in cycle c counts for every slot that begins in
+cycle c + 6 or later.
 
 The symbol queue's memory has one port. A vector start and an accepted beat
 in the same cycle both take effect: the start reads the memory and the beat
@@ -139,7 +144,8 @@ Each vector gives exactly one sign beat, in the order in which the vectors
 were accepted. ``sgn_tdata`` is held while ``sgn_tvalid`` is high and
 ``sgn_tready`` is low. A sign vector formed in the same cycle as a read of
 the sign queue's memory is written first and the read follows a cycle later,
-which the two-entry output register hides. The sign queue holds 256 vectors;
+which the two-entry output register hides. The rate at which a backed-up
+sign queue drains is free. The sign queue holds 256 vectors;
 while it is full no vector starts, so a stalled ``sgn_tready`` fills first the sign queue and then
 the symbol queue, and loses nothing.
 
@@ -169,9 +175,12 @@ sign queue. With 8 lanes these steps take 480, 28 and 4 cycles.
    * - from the start of the vector's first slot
      - 1,008 cycles
      - 512 cycles
-   * - from acceptance
+   * - from acceptance, into an idle design
      - 1,014 to 1,109 cycles
      - 518 to 565 cycles
+
+A vector accepted in cycle a starts no earlier than the first forward slot
+at or after a + 5.
 
 For example, with 4 lanes a vector accepted in cycle 200 starts in the slot
 that begins in cycle 255, and its sign beat leaves in cycle 1,263, 1,063
@@ -265,9 +274,11 @@ erroneous read returns 0.
      - ``STATUS``
      - RO
      - 0x0000_0006 while the core is in reset
-     - [0] core out of reset, [1] symbol queue empty, [2] sign queue empty,
-       [3] context A busy, [4] context B busy, [5] bank 0 load pending,
-       [6] bank 1 load pending
+     - [0] core out of reset, [1] symbol queue empty, [2] sign queue empty
+       (no sign vector waiting, the output register included), [3] context A
+       busy, [4] context B busy (from the vector's first slot until its last
+       backward slot begins), [5] bank 0 load pending, [6] bank 1 load
+       pending
 
 Unused bits read 0 and are ignored on writes. ``STATUS`` bits are each
 synchronized into the APB domain and lag the core by up to three APB cycles.
@@ -305,20 +316,27 @@ Resets
      - everything in the core, including the active parameter set
 
 The resets act through two-flop synchronizers, so a reset takes hold in the
-third cycle of its clock after its pin falls. From then until the core leaves reset,
+third cycle of its clock after its pin falls. Cycles after a pin changes
+count from cycle 0, the cycle that ends at the first clock edge that samples
+the new level. From then until the core leaves reset,
 ``sym_tready``, ``chl_tready`` and ``sgn_tvalid`` are low, and the readies
 rise between the third and the eighth cycle after ``rst_n`` rises. Likewise
 ``apb_pready`` is low from then until the fourth ``apb_clk`` cycle after
 ``apb_rst_n`` rises.
 
-A reset of one domain alone leaves the other running. A core reset during a
-commit transfer leaves the active set at the reset values, and the transfer,
-if still pending at the end of the reset, then completes with the staged set.
+A reset of one domain alone leaves the other running. A core reset sets the
+active set to the reset values. A commit that is pending when the reset takes
+hold, or is written during it, stays pending and completes with the staged
+set after the core reset ends. The APB side learns of the core reset only
+through a synchronizer, so ``COMMIT`` can fall during a core reset that took
+hold less than two ``apb_clk`` cycles before it fell. The staged set then
+still becomes active when the core reset ends, before the readies rise.
 An APB reset during a transfer leaves the core with either the old set or the
 complete new set, never a mix. A host that resets the core reloads every
 channel set that was being loaded.
 
-Both clocks run during a reset. Both resets may be asserted and released in
+Both clocks run during a reset. ``apb_clk`` may stop between APB accesses
+while ``COMMIT`` reads 0. Both resets may be asserted and released in
 any order and at any time.
 
 Slice ports

@@ -326,8 +326,9 @@ gating requires. The clock enable stays high while a
 context is busy, while a vector is about to start, for 64 cycles after the
 last of these, and while the loader is about to write to that slice. The
 loader sends a beat to a slice only after that slice's enable has been
-requested for two cycles, which costs two cycles whenever consecutive beats
-go to different slices (64 beats of one set take about 72 cycles). The hub
+requested for two cycles, which costs up to two cycles whenever consecutive
+beats go to different slices (64 beats of one set in antenna order are
+accepted in 72 cycles). The hub
 forms rho s for a new vector one component a cycle over 16 cycles, well
 before the vector's first residual.
 
