@@ -11,8 +11,8 @@ bit.
 Testbench runs
 --------------
 
-Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
-7 s together.
+Each run is one ``+test=NAME`` entry of the bench, and all thirteen take about
+10 s together.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +55,11 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
      - both resets at their minimum lengths at power-up and from random
        traffic, and each reset at every cycle of a commit transfer between
        the clocks
+   * - ``commit_reset``
+     - a minimum core reset from each core cycle of a commit transfer and
+       about three APB cycles past its end, and 80-cycle core resets across
+       the transfer, each with ``COMMIT`` read back to back and vectors on
+       the set that the reads demand (Resets)
    * - ``stalls``
      - random gaps on both inputs and random ``sgn_tready``
 
@@ -66,10 +71,11 @@ high in it. The ``idle`` run fails unless it times the vector after its idle
 window and five more. These are placed so that the sixth cycle after
 acceptance falls at the start of A's or B's forward slot, one cycle after
 either, or one cycle before A's, which gives no wait, the longest wait (95
-cycles with 4 lanes) and a wait of one cycle. The twelve runs time 187
-vectors, 164 of them in ``reset_both``, most right after its resets, and they
-pass on an eight-lane build as well. The plusarg ``+latency_offset=N`` moves
-the expected cycle by N cycles and serves only to show the check failing.
+cycles with 4 lanes) and a wait of one cycle. The thirteen runs time 314
+vectors, 164 of them in ``reset_both`` and 127 in ``commit_reset``, most right
+after their resets, and they pass on an eight-lane build as well. The plusarg
+``+latency_offset=N`` moves the expected cycle by N cycles and serves only to
+show the check failing.
 After ``tests/run_bench.sh idle``, this command fails on all six timed
 vectors::
 
@@ -122,8 +128,8 @@ and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
      - ``reset_apb``
      - a read set up in the cycle in which ``apb_rst_n`` rises waits for
        ``apb_pready`` and returns the reset value, and ``STATUS`` reads set
-       up in each of the first eight cycles give each bit its reset value or
-       the idle core's value
+       up in each of the first eight cycles after an APB reset of 4 or 5
+       cycles return the idle core's value 0x07
    * - each reset at its minimum length alone
      - ``reset_core``, ``reset_apb``
      - at power-up, in mid-traffic, in mid-commit (APB) and with the slices'
@@ -137,13 +143,43 @@ and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
        gate-level simulation (three random starts and all ones, on both
        netlists) and in ``tests/run_bench.sh --random-start SEED`` on the RTL
    * - in each cycle of a transfer between the clocks
-     - ``reset_both``
+     - ``reset_both``, ``commit_reset``
      - during a commit, a core reset from each core cycle (0 to 134 after the
-       ``COMMIT`` write), an APB reset from each APB cycle (0 to 13) and both
-       together from each APB cycle; the commit then completes, and the next
-       vector runs on the reset set, the old set or the whole new set
+       ``COMMIT`` write in ``reset_both``, and to three APB cycles past the
+       commit's end in ``commit_reset``), an APB reset from each APB cycle
+       (0 to 13) and both together from each APB cycle. The commit then
+       completes. After a core reset alone the vectors run on the set given
+       below, and after the others on the reset set, the old set or the
+       whole new set
 
 A commit written while the core reset is held is covered by ``registers``.
+
+The bench decides the set that must follow a core reset during a commit from
+its own ``COMMIT`` reads. In ``commit_reset`` and in the core-reset part of
+``reset_both`` it reads ``COMMIT`` back to back (one read every two APB
+cycles) from the write until it reads 0 with the core out of reset. Each read
+gives ``COMMIT`` as it was at the end of its setup phase, and the reset takes
+hold between the third and the fourth ``clk`` edge that samples ``rst_n``
+low. The rules are these:
+
+- A read of 1 after the fourth edge, or a commit written after it while
+  ``rst_n`` is still low, means that the commit was pending when the reset
+  took hold. Every vector accepted after the reset until the next commit
+  must then run on the staged set, including the vector held valid through
+  the reset and taken as ``sym_tready`` rises.
+- A read of 0 before the third edge means that the commit had completed, so
+  those vectors must run on the reset set.
+- When the reset took hold between the last read of 1 and the first read of
+  0, either set is accepted.
+- ``COMMIT`` may read 0 while ``rst_n`` is still low only if its last read
+  of 1 came less than two APB cycles after the fourth edge.
+
+In ``commit_reset`` with seed 9 the staged set is demanded for resets
+starting 1 to 40 cycles after the write, the reset set from cycle 65 on, and
+either set in between. Because the reads are 20 ns apart and a minimum reset
+holds ``rst_n`` low for 14.2 ns, only the 80-cycle resets can show
+``COMMIT`` falling too late in a reset.
+
 The slice's own reset port is exercised by the slice bench's ``reset`` and
 ``gated_reset`` runs: 16 cycles or a little more, at the edge of a partial
 sum or sign output, with the root gate open or closed, with commands and
@@ -210,7 +246,7 @@ Known weaknesses
 Checks on the layout
 --------------------
 
-Sign-off runs the bench on the synthesized and the final netlists (24 runs
+Sign-off runs the bench on the synthesized and the final netlists (26 runs
 at each level) and measures coverage, and in the release 1.0, 1.1 and 1.2 builds
 both levels pass both checks (100% of lines and branches at the slice, 99.5% and
 99.1% at the top). The project's own checks on the layout are the scan
@@ -234,10 +270,10 @@ eco-clock-arrivals-fault`` (a rerouted net with one load 2 ps off) must
 fail.
 
 Flat timing runs in OpenSTA, which passes no rising edge through a clock
-gate whose enable or test enable is held at 1. A shift session therefore
-reads the shift constraints without their case analysis, so that every
-register has a clock when the port budgets are set, and times the shift
-paths with ``scan_en`` and ``test_mode`` free.
+gate whose enable or test enable is held at 1. The shift constraints
+therefore hold the scan flops' SE pins, not ``scan_en`` and ``test_mode``,
+and flat timing reads them as they stand. It fails if any register clock pin
+has no clock edge.
 
 The GDS stream checks that each slice's outline starts where the DEF
 places it, after a relative LEF path had left the mirrored slices 104 um

@@ -6,7 +6,9 @@
 // sign beat is compared bit for bit with the reference arithmetic. Parameter
 // sets are kept in commit order, and a vector may use any set from the one
 // that was surely active when it was accepted to the newest one committed,
-// never an older one than the vector before it.
+// never an older one than the vector before it. After a core reset that meets
+// a commit, the COMMIT reads on either side of the reset's onset decide
+// whether the vectors that follow must use the staged or the reset set.
 module pcd_tb;
   import pcd_tb_model::*;
 
@@ -25,8 +27,10 @@ module pcd_tb;
   localparam int APB_SETTLE = 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
+  localparam int LONG_RESET_CYCLES = 80;
 
   localparam int MAX_ERRORS = 20;
+  localparam realtime NEVER = 1.0e15;
 
   // The loader waits two cycles whenever a beat goes to another slice than the
   // beat before it, so only longer stalls count as a stalled channel stream.
@@ -75,6 +79,7 @@ module pcd_tb;
 
   typedef enum int {CORE_RUN, CORE_RESET, CORE_RELEASE} core_phase_t;
   typedef enum int {COMMIT_NONE, COMMIT_PENDING, COMMIT_DISTURBED} commit_state_t;
+  typedef enum int {OUTCOME_OPEN, OUTCOME_STAGED, OUTCOME_RESET} commit_outcome_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_ONE} ready_mode_t;
   typedef enum int {APB_IDLE, APB_RESET, APB_DELAY, APB_SETUP, APB_ACCESS} apb_state_t;
 
@@ -160,6 +165,11 @@ module pcd_tb;
   int chl_first_take_edge;
   longint sym_rise_cycle;
   longint cycle;
+  realtime reset_fall_time;
+  realtime reset_rise_time;
+  realtime hold_start_time;
+  realtime hold_end_time;
+  realtime core_run_time;
 
   // APB reset tracking and master
   apb_state_t apb_state;
@@ -181,6 +191,12 @@ module pcd_tb;
   int apb_low_edges;
   int apb_high_edges;
   longint apb_cycle;
+  realtime apb_sample_time;
+  realtime apb_end_time;
+  longint apb_end_cycle;
+  bit apb_polling;
+  bit apb_poll_transfer;
+  realtime poll_zero_time;
 
   // Channel memory as accepted
   column_t channel [2][16][64];
@@ -216,6 +232,16 @@ module pcd_tb;
   longint cancelled_cycle;
   parameter_set_t staged;
 
+  // Commit met by the latest core reset
+  int reset_set_index;
+  int reset_first_vector;
+  bit commit_cancelled;
+  commit_outcome_t commit_outcome;
+  commit_outcome_t demanded_outcome;
+  realtime commit_one_time;
+  realtime commit_zero_time;
+  string commit_context;
+
   // Case files
   logic [127:0] case_channel [2048];
   logic [31:0] case_parameters [3];
@@ -237,8 +263,9 @@ module pcd_tb;
   int sgn_ready_percent;
   logic [15:0] sym_tag;
 
-  // Parameter sets seen after resets in a commit
+  // Parameter sets seen and demanded after resets in a commit
   int outcome_counts [3];
+  int demand_counts [3];
 
   // Checks switched on by the tests
   bit expect_sym_ready;
@@ -349,16 +376,29 @@ module pcd_tb;
     last_beat_cycle = -1000000;
     timed_vector = -1;
 
+    // A commit that the previous core reset met and that is still pending
+    // reached the core when that reset ended
+    if (commit_state == COMMIT_DISTURBED && commit_outcome == OUTCOME_STAGED)
+      demand_staged();
+
     // The reset set becomes active, and a pending commit may follow it
     parameter_sets.push_back(RESET_SET);
     reset_index = parameter_sets.size() - 1;
     definite_index = reset_index;
     latest_index = reset_index;
     last_used_index = reset_index;
+    reset_set_index = reset_index;
+    reset_first_vector = accepted_vectors;
+    hold_start_time = NEVER;
+    hold_end_time = NEVER;
+    commit_outcome = OUTCOME_OPEN;
+    demanded_outcome = commit_state == COMMIT_NONE ? OUTCOME_RESET : OUTCOME_OPEN;
+    commit_cancelled = 1'b0;
     // A commit that an APB reset cancelled just before may still reach the core after this reset.
     if (commit_state == COMMIT_NONE && cancelled_index >= 0 && cycle - cancelled_cycle < 100) begin
       commit_index = cancelled_index;
       commit_state = COMMIT_DISTURBED;
+      commit_cancelled = 1'b1;
       cancelled_index = -1;
     end
     if (commit_state != COMMIT_NONE) begin
@@ -367,6 +407,31 @@ module pcd_tb;
       latest_index = commit_index;
       commit_state = COMMIT_DISTURBED;
     end
+  endfunction
+
+  // Sets demanded after a core reset that met a commit. A commit pending when
+  // the reset took hold brings the staged set to every vector accepted after
+  // the reset, and one already complete leaves the reset set.
+  function automatic void demand_staged();
+    if (definite_index < commit_index)
+      definite_index = commit_index;
+    for (int number = reset_first_vector; number < accepted_vectors; number++) begin
+      if (vector_lowest[number] < commit_index)
+        vector_lowest[number] = commit_index;
+      if (number < output_vectors && vector_set_index[number] >= 0
+          && parameter_sets[vector_set_index[number]] != parameter_sets[commit_index])
+        fail($sformatf("vector %0d ran on %s after a core reset that met a pending commit, expected the staged %s%s",
+                       number, set_text(parameter_sets[vector_set_index[number]]),
+                       set_text(parameter_sets[commit_index]), commit_context));
+    end
+  endfunction
+
+  function automatic void demand_reset();
+    for (int number = reset_first_vector; number < output_vectors; number++)
+      if (vector_set_index[number] == commit_index && parameter_sets[commit_index] != parameter_sets[reset_set_index])
+        fail($sformatf("vector %0d ran on the staged %s after a core reset that came after its commit completed%s",
+                       number, set_text(parameter_sets[commit_index]), commit_context));
+    parameter_sets[commit_index] = parameter_sets[reset_set_index];
   endfunction
 
   function automatic void accept_beat(input logic [10:0] user, input logic [127:0] data);
@@ -440,11 +505,17 @@ module pcd_tb;
       end
     end
     if (!found) begin
+      string seen;
+      seen = "";
+      for (int index = latest_index; index >= 0 && seen == ""; index--)
+        if (expected_signs(number, parameter_sets[index]) == signs)
+          seen = $sformatf(", which %s gives", set_text(parameter_sets[index]));
       expected = expected_signs(number, parameter_sets[lowest]);
-      fail($sformatf("vector %0d (bank %0d set %0d, accepted at cycle %0d): sign vector %h, expected %h with %s%s",
+      fail($sformatf("vector %0d (bank %0d set %0d, accepted at cycle %0d): sign vector %h, expected %h with %s%s%s%s",
                      number, vector_user[number][4], vector_user[number][3:0], vector_accept_cycle[number],
                      signs, expected, set_text(parameter_sets[lowest]),
-                     latest_index > lowest ? $sformatf(" or a set up to %s", set_text(parameter_sets[latest_index])) : ""));
+                     latest_index > lowest ? $sformatf(" or a set up to %s", set_text(parameter_sets[latest_index])) : "",
+                     seen, commit_context));
     end
     if (vector_tag[number] > 0) begin
       expected = expected_signs(number, parameter_sets[found ? last_used_index : lowest]);
@@ -533,6 +604,10 @@ module pcd_tb;
       end
       core_phase = CORE_RESET;
       core_low_edges++;
+      if (core_low_edges == RESET_ONSET - 1)
+        hold_start_time = $realtime;
+      if (core_low_edges == RESET_ONSET)
+        hold_end_time = $realtime;
       if (core_judged && chl_take)
         dirty[chl_tuser[10]][chl_tuser[9:6]][chl_tuser[5:0]] = 1'b1;
       if (core_low_edges >= RESET_ONSET) begin
@@ -567,8 +642,10 @@ module pcd_tb;
           check(!(core_high_edges == READY_LAST && (sym_rise_edge == 0 || chl_rise_edge == 0)),
                 "sym_tready or chl_tready still low 8 cycles after rst_n rose");
         end
-        if ((sym_rise_edge != 0 && chl_rise_edge != 0) || core_high_edges >= READY_LAST)
+        if ((sym_rise_edge != 0 && chl_rise_edge != 0) || core_high_edges >= READY_LAST) begin
           core_phase = CORE_RUN;
+          core_run_time = $realtime;
+        end
       end
       if (core_judged) begin
         if (sym_take && sym_first_take_edge == 0)
@@ -675,6 +752,12 @@ module pcd_tb;
     endcase
   end
 
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge rst_n)
+    reset_rise_time = $realtime;
+
   // APB monitor
   always @(posedge apb_clk) begin
     apb_cycle++;
@@ -718,6 +801,9 @@ module pcd_tb;
           end else begin
             apb_setup();
           end
+        end else if (apb_polling) begin
+          apb_poll_transfer = 1'b1;
+          poll_setup();
         end
       end
       APB_RESET: begin
@@ -741,6 +827,7 @@ module pcd_tb;
           apb_setup();
       end
       APB_SETUP: begin
+        apb_sample_time = $realtime;
         apb_penable <= 1'b1;
         apb_waited = 0;
         apb_state = APB_ACCESS;
@@ -751,11 +838,25 @@ module pcd_tb;
             fail($sformatf("APB access to %03h got no apb_pready", apb_paddr));
           apb_read_data = apb_prdata;
           apb_read_error = apb_pslverr;
-          apb_psel <= 1'b0;
-          apb_penable <= 1'b0;
-          apb_pwrite <= 1'b0;
-          apb_done = 1'b1;
-          apb_state = APB_IDLE;
+          apb_end_time = $realtime;
+          apb_end_cycle = cycle;
+          if (apb_poll_transfer) begin
+            check(!apb_pslverr, "COMMIT read got apb_pslverr");
+            note_commit_read(apb_prdata, apb_sample_time);
+            if (!apb_prdata[0])
+              poll_zero_time = apb_sample_time;
+          end
+          if (apb_poll_transfer && apb_polling) begin
+            poll_setup();
+          end else begin
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_pwrite <= 1'b0;
+            if (!apb_poll_transfer)
+              apb_done = 1'b1;
+            apb_poll_transfer = 1'b0;
+            apb_state = APB_IDLE;
+          end
         end
         apb_waited++;
       end
@@ -769,6 +870,16 @@ module pcd_tb;
     apb_paddr <= apb_request_address;
     apb_pwrite <= apb_request_write;
     apb_pwdata <= apb_request_data;
+    apb_state = APB_SETUP;
+  endfunction
+
+  // COMMIT reads back to back, each setup phase right after the access before it
+  function automatic void poll_setup();
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_paddr <= ADDR_COMMIT;
+    apb_pwrite <= 1'b0;
+    apb_pwdata <= '0;
     apb_state = APB_SETUP;
   endfunction
 
@@ -972,23 +1083,56 @@ module pcd_tb;
           latest_index = commit_index;
           commit_state = COMMIT_PENDING;
           commit_write_cycle = apb_cycle;
+          commit_one_time = apb_end_time;
+          if (apb_end_time > hold_end_time && core_reset_at(apb_end_time)) begin
+            commit_state = COMMIT_DISTURBED;
+            commit_outcome = OUTCOME_STAGED;
+            commit_cancelled = 1'b0;
+          end
         end
       end
       default: ;
     endcase
   endfunction
 
-  // A commit still pending when a read starts after a core reset has ended was
-  // pending at the end of that reset, so it must now bring the staged set.
-  function automatic void note_commit_read(input logic [31:0] data, input bit core_was_running);
+  function automatic bit core_reset_at(input realtime moment);
+    return moment > reset_fall_time && (reset_rise_time < reset_fall_time || moment < reset_rise_time);
+  endfunction
+
+  // A read gives COMMIT as it was just before the end of its setup phase.
+  // Reads of 1 after the core reset took hold (its fourth edge at the latest)
+  // or of 0 before it (its third edge at the earliest) decide the set that
+  // follows the reset. COMMIT may fall during the reset only within two APB
+  // cycles of the reset taking hold.
+  function automatic void note_commit_read(input logic [31:0] data, input realtime sample_time);
     if (data[0] && commit_state == COMMIT_NONE)
       fail("COMMIT reads pending with no commit written");
-    if (data[0] && commit_state == COMMIT_DISTURBED && core_was_running)
-      commit_state = COMMIT_PENDING;
-    if (!data[0] && commit_state == COMMIT_PENDING && definite_index < commit_index)
-      definite_index = commit_index;
-    if (!data[0])
+    if (commit_state == COMMIT_DISTURBED && !commit_cancelled) begin
+      if (data[0] && sample_time > hold_end_time)
+        commit_outcome = OUTCOME_STAGED;
+      if (!data[0] && sample_time < hold_start_time)
+        commit_outcome = OUTCOME_RESET;
+      if (!data[0] && sample_time > hold_end_time && core_reset_at(sample_time)
+          && commit_one_time >= hold_end_time + 2.0 * apb_period_ns)
+        fail($sformatf("COMMIT read 0 at %0.3f ns in a core reset that took hold at %0.3f ns, and read 1 at %0.3f ns%s",
+                       sample_time, hold_start_time, commit_one_time, commit_context));
+    end
+    if (data[0] && sample_time > commit_one_time)
+      commit_one_time = sample_time;
+    if (!data[0]) begin
+      if (commit_state != COMMIT_NONE)
+        commit_zero_time = sample_time;
+      if (commit_state == COMMIT_PENDING && definite_index < commit_index)
+        definite_index = commit_index;
+      if (commit_state == COMMIT_DISTURBED) begin
+        demanded_outcome = commit_outcome;
+        if (commit_outcome == OUTCOME_STAGED)
+          demand_staged();
+        else if (commit_outcome == OUTCOME_RESET)
+          demand_reset();
+      end
       commit_state = COMMIT_NONE;
+    end
   endfunction
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
@@ -1004,8 +1148,6 @@ module pcd_tb;
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     bit error;
     bit expect_error;
-    bit core_was_running;
-    core_was_running = core_phase == CORE_RUN && rst_n;
     apb_transfer(address, 1'b0, 32'd0, data, error);
     expect_error = (address & 12'hFFC) >= 12'h018;
     if (error != expect_error)
@@ -1013,7 +1155,7 @@ module pcd_tb;
     if (error && data != 0)
       fail($sformatf("erroneous read of %03h returned %h", address, data));
     if ((address & 12'hFFC) == ADDR_COMMIT && !error)
-      note_commit_read(data, core_was_running);
+      note_commit_read(data, apb_sample_time);
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -1050,6 +1192,28 @@ module pcd_tb;
       end
     end
     apb_cycles = int'(apb_cycle - commit_write_cycle);
+  endtask
+
+  task automatic stop_polling();
+    apb_polling = 1'b0;
+    while (apb_state != APB_IDLE)
+      @(posedge apb_clk);
+    @(negedge clk);
+  endtask
+
+  // Polls until COMMIT reads 0 with the core out of reset
+  task automatic wait_polled_commit();
+    forever begin
+      @(negedge clk);
+      if (core_phase == CORE_RUN && rst_n) begin
+        if (commit_state == COMMIT_NONE && poll_zero_time > core_run_time)
+          break;
+        if ($realtime - core_run_time > 60.0 * apb_period_ns) begin
+          fail($sformatf("commit still pending 60 APB cycles after the core reset%s", commit_context));
+          break;
+        end
+      end
+    end
   endtask
 
   task automatic commit_set(input parameter_set_t parameters);
@@ -1917,15 +2081,20 @@ module pcd_tb;
       wait_vectors_done();
     end
 
-    // STATUS read set up in each of the first cycles after a minimum APB
-    // reset, with the core idle. Each bit reads either its reset value or the
-    // idle core's value, since the bits lag the core but take no other value.
+    // STATUS read set up in each of the first cycles after an APB reset of
+    // the minimum length or one cycle more, with the core idle. STATUS has no
+    // reset value, so every read gives the idle core's value.
     wait_cycles(100);
-    for (int delay = 0; delay < 8; delay++) begin
-      apb_reset_access(APB_RESET_CYCLES, 1'b1, delay, ADDR_STATUS, rdata, error);
-      check(!error && ((rdata ^ 32'h0000_0007) & (rdata ^ 32'h0000_0006)) == 0,
-            $sformatf("STATUS read set up in cycle %0d after an APB reset gives %h, error %0d", delay, rdata, error));
-      wait_apb_running();
+    wait_apb_cycles(4);
+    expect_status(32'h0000_0007, 32'h0000_007F, "idle before the APB resets");
+    for (int length = APB_RESET_CYCLES; length <= APB_RESET_CYCLES + 1; length++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        apb_reset_access(length, 1'b1, delay, ADDR_STATUS, rdata, error);
+        check(!error && rdata == 32'h0000_0007,
+              $sformatf("STATUS read set up in cycle %0d after an APB reset of %0d cycles gives %h, error %0d",
+                        delay, length, rdata, error));
+        wait_apb_running();
+      end
     end
 
     commit_set(random_set());
@@ -1933,32 +2102,71 @@ module pcd_tb;
     wait_vectors_done();
   endtask
 
+  // COMMIT written, then a core reset of the given length from the given
+  // cycle after the write, with COMMIT read back to back until it reads 0
+  // after the reset. One vector waits through the reset and is taken as the
+  // readies rise, and one follows the commit.
+  task automatic commit_with_reset(input parameter_set_t parameters, input int offset, input int length,
+                                   output commit_outcome_t outcome, output int start);
+    int first;
+    longint write_cycle;
+    stage_set(parameters);
+    reg_write(ADDR_COMMIT, 32'd1, 1'b0);
+    write_cycle = apb_end_cycle;
+    first = accepted_vectors;
+    apb_polling = 1'b1;
+    wait_cycles(offset);
+    fork
+      core_reset(length);
+      begin
+        wait (!rst_n);
+        start = int'(cycle - write_cycle);
+        commit_context = $sformatf(" (core reset of %0d cycles from cycle %0d after the COMMIT write)", length, start);
+      end
+      begin
+        wait_cycles(RESET_ONSET + 2);
+        send_random_vector(0, 0, 0);
+      end
+    join
+    wait_polled_commit();
+    stop_polling();
+    send_random_vector(0, 1, 0);
+    wait_vectors_done();
+    outcome = demanded_outcome;
+    for (int number = first; number < accepted_vectors; number++)
+      check(expected_signs(number, parameters) != expected_signs(number, RESET_SET),
+            $sformatf("vector %0d gives equal signs on the staged and the reset set, so this test is weak", number));
+    commit_context = "";
+  endtask
+
   // One reset of the given kind at an offset into a commit transfer
   task automatic reset_in_commit(input int kind, input int offset);
     int apb_cycles;
     int number;
-    stage_set(random_set());
-    reg_write(ADDR_COMMIT, 32'd1, 1'b0);
+    int start;
+    commit_outcome_t outcome;
     if (kind == 0) begin
-      wait_cycles(offset);
-      core_reset(CORE_RESET_CYCLES);
-    end else if (kind == 1) begin
-      wait_apb_cycles(offset);
-      apb_reset(APB_RESET_CYCLES);
+      commit_with_reset(random_set(), offset, CORE_RESET_CYCLES, outcome, start);
+      demand_counts[outcome]++;
     end else begin
+      stage_set(random_set());
+      reg_write(ADDR_COMMIT, 32'd1, 1'b0);
       wait_apb_cycles(offset);
-      fork
-        core_reset(CORE_RESET_CYCLES);
+      if (kind == 1) begin
         apb_reset(APB_RESET_CYCLES);
-      join
-    end
-    wait_core_running();
-    wait_apb_running();
-    wait_commit_done(apb_cycles);
-    if (kind != 0)
+      end else begin
+        fork
+          core_reset(CORE_RESET_CYCLES);
+          apb_reset(APB_RESET_CYCLES);
+        join
+      end
+      wait_core_running();
+      wait_apb_running();
+      wait_commit_done(apb_cycles);
       expect_staged("staging after APB reset");
-    send_random_vector(0, 0, 0);
-    wait_vectors_done();
+      send_random_vector(0, 0, 0);
+      wait_vectors_done();
+    end
     number = accepted_vectors - 1;
     if (vector_set_index[number] >= 0) begin
       if (parameter_sets[vector_set_index[number]] == RESET_SET)
@@ -2010,18 +2218,88 @@ module pcd_tb;
     wait_vectors_done();
     check(vector_set_index[accepted_vectors - 1] == definite_index, "vector after both resets did not use the reset set");
 
-    // Each reset at each offset of a commit transfer
+    // Each reset at each offset of a commit transfer. After a core reset alone
+    // the COMMIT reads around it decide the set.
     names = '{"core", "APB", "both"};
     for (int kind = 0; kind < 3; kind++) begin
       outcome_counts = '{0, 0, 0};
+      demand_counts = '{0, 0, 0};
       steps = kind == 0 ? int'(12.0 * apb_period_ns / period_ns) : 14;
       for (int point = 0; point < steps; point++)
         reset_in_commit(kind, point);
       $display("%s reset in a commit: %0d vectors on the reset set, %0d on the old set, %0d on the new set",
                names[kind], outcome_counts[0], outcome_counts[1], outcome_counts[2]);
-      if (kind == 0)
+      if (kind == 0) begin
+        $display("core reset in a commit: staged set demanded %0d times, reset set %0d times, either %0d times",
+                 demand_counts[OUTCOME_STAGED], demand_counts[OUTCOME_RESET], demand_counts[OUTCOME_OPEN]);
         check(outcome_counts[0] > 0 && outcome_counts[2] > 0, "core resets in a commit never gave both outcomes");
+        check(demand_counts[OUTCOME_STAGED] > 0 && demand_counts[OUTCOME_RESET] > 0,
+              "core resets in a commit never demanded both sets");
+      end
     end
+  endtask
+
+  task automatic test_commit_reset();
+    parameter_set_t sets [2];
+    commit_outcome_t outcome;
+    int reference;
+    int last_offset;
+    int start;
+    int first_start;
+    int counts [3];
+    string marks;
+    realtime write_time;
+    power_up(20);
+    read_lanes();
+    load_set(0, 0, 0);
+    load_set(0, 1, 0);
+    wait_beats_sent();
+    wait_cycles(100);
+    sets[0] = '{tau: 161, beta: 133, rho: 1726};
+    sets[1] = '{tau: 40, beta: 60, rho: 200};
+
+    // Reset-free reference, in cycles from the COMMIT write to the first read of 0
+    stage_set(sets[1]);
+    reg_write(ADDR_COMMIT, 32'd1, 1'b0);
+    write_time = apb_end_time;
+    apb_polling = 1'b1;
+    wait_polled_commit();
+    stop_polling();
+    reference = int'($ceil((commit_zero_time - write_time) / period_ns));
+    $display("FIGURE commit_reference_cycles %0d", reference);
+
+    // Minimum core reset from each cycle of the transfer and some way beyond it
+    counts = '{0, 0, 0};
+    marks = "";
+    last_offset = reference + int'(3.0 * apb_period_ns / period_ns);
+    for (int offset = 0; offset <= last_offset; offset++) begin
+      commit_with_reset(sets[offset % 2], offset, CORE_RESET_CYCLES, outcome, start);
+      if (offset == 0)
+        first_start = start;
+      counts[outcome]++;
+      marks = {marks, outcome == OUTCOME_STAGED ? "s" : outcome == OUTCOME_RESET ? "r" : "-"};
+    end
+    $display("core resets from cycle %0d to %0d after the COMMIT write, set demanded (s staged, r reset, - either):",
+             first_start, start);
+    $display("  %s", marks);
+    check(counts[OUTCOME_STAGED] > 0 && counts[OUTCOME_RESET] > 0,
+          "core resets over a commit never demanded both the staged and the reset set");
+
+    // Long core resets, 13.5 ns into the transfer and then from every third
+    // cycle of it, so that the reads fall at many points of the reset
+    commit_with_reset(sets[0], int'(13.5 / period_ns) - 1, LONG_RESET_CYCLES, outcome, start);
+    $display("core reset of %0d cycles from cycle %0d after the COMMIT write: %s set demanded", LONG_RESET_CYCLES,
+             start, outcome == OUTCOME_STAGED ? "staged" : outcome == OUTCOME_RESET ? "reset" : "either");
+    marks = "";
+    for (int offset = 0; offset <= reference; offset += 3) begin
+      commit_with_reset(sets[offset % 2], offset, LONG_RESET_CYCLES, outcome, start);
+      if (offset == 0)
+        first_start = start;
+      marks = {marks, outcome == OUTCOME_STAGED ? "s" : outcome == OUTCOME_RESET ? "r" : "-"};
+    end
+    $display("core resets of %0d cycles from every third cycle from %0d to %0d after the COMMIT write:",
+             LONG_RESET_CYCLES, first_start, start);
+    $display("  %s", marks);
   endtask
 
   task automatic test_stalls();
@@ -2140,6 +2418,25 @@ module pcd_tb;
     cancelled_index = -1;
     cancelled_cycle = 0;
     staged = RESET_SET;
+    reset_set_index = 0;
+    reset_first_vector = 0;
+    commit_cancelled = 1'b0;
+    commit_outcome = OUTCOME_OPEN;
+    demanded_outcome = OUTCOME_OPEN;
+    commit_one_time = 0.0;
+    commit_zero_time = 0.0;
+    commit_context = "";
+    reset_fall_time = 0.0;
+    reset_rise_time = -1.0;
+    hold_start_time = NEVER;
+    hold_end_time = NEVER;
+    core_run_time = 0.0;
+    apb_sample_time = 0.0;
+    apb_end_time = 0.0;
+    apb_end_cycle = 0;
+    apb_polling = 1'b0;
+    apb_poll_transfer = 1'b0;
+    poll_zero_time = 0.0;
     sym_items.delete();
     chl_items.delete();
     sgn_mode = READY_HIGH;
@@ -2191,6 +2488,7 @@ module pcd_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "commit_reset": test_commit_reset();
       "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
