@@ -11,8 +11,8 @@ bit.
 Testbench runs
 --------------
 
-Each run is one ``+test=NAME`` entry of the bench, and all thirteen take about
-10 s together.
+Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
+9 s together.
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +54,10 @@ Each run is one ``+test=NAME`` entry of the bench, and all thirteen take about
    * - ``reset_both``
      - both resets at their minimum lengths at power-up and from random
        traffic, and each reset at every cycle of a commit transfer between
-       the clocks
-   * - ``commit_reset``
-     - a minimum core reset from each core cycle of a commit transfer and
-       about three APB cycles past its end, and 80-cycle core resets across
-       the transfer, each with ``COMMIT`` read back to back and vectors on
-       the set that the reads demand (Resets)
+       the clocks; then a minimum core reset from each core cycle of a
+       commit transfer to about three APB cycles past its end, and 80-cycle
+       core resets across the transfer, each with ``COMMIT`` read back to
+       back and vectors on the set that the reads demand (Resets)
    * - ``stalls``
      - random gaps on both inputs and random ``sgn_tready``
 
@@ -71,9 +69,8 @@ high in it. The ``idle`` run fails unless it times the vector after its idle
 window and five more. These are placed so that the sixth cycle after
 acceptance falls at the start of A's or B's forward slot, one cycle after
 either, or one cycle before A's, which gives no wait, the longest wait (95
-cycles with 4 lanes) and a wait of one cycle. The thirteen runs time 314
-vectors, 164 of them in ``reset_both`` and 127 in ``commit_reset``, most right
-after their resets, and they pass on an eight-lane build as well. The plusarg
+cycles with 4 lanes) and a wait of one cycle. The twelve runs time 314
+vectors, 291 of them in ``reset_both``, most right after its resets, and they pass on an eight-lane build as well. The plusarg
 ``+latency_offset=N`` moves the expected cycle by N cycles and serves only to
 show the check failing.
 After ``tests/run_bench.sh idle``, this command fails on all six timed
@@ -143,10 +140,10 @@ and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
        gate-level simulation (three random starts and all ones, on both
        netlists) and in ``tests/run_bench.sh --random-start SEED`` on the RTL
    * - in each cycle of a transfer between the clocks
-     - ``reset_both``, ``commit_reset``
+     - ``reset_both``
      - during a commit, a core reset from each core cycle (0 to 134 after the
-       ``COMMIT`` write in ``reset_both``, and to three APB cycles past the
-       commit's end in ``commit_reset``), an APB reset from each APB cycle
+       ``COMMIT`` write, and again from each cycle to three APB cycles past
+       the commit's end with ``COMMIT`` read back to back), an APB reset from each APB cycle
        (0 to 13) and both together from each APB cycle. The commit then
        completes. After a core reset alone the vectors run on the set given
        below, and after the others on the reset set, the old set or the
@@ -155,8 +152,8 @@ and 4 ``apb_clk`` cycles) wherever a case asks for the minimum.
 A commit written while the core reset is held is covered by ``registers``.
 
 The bench decides the set that must follow a core reset during a commit from
-its own ``COMMIT`` reads. In ``commit_reset`` and in the core-reset part of
-``reset_both`` it reads ``COMMIT`` back to back (one read every two APB
+its own ``COMMIT`` reads. In both core-reset sweeps of ``reset_both`` it
+reads ``COMMIT`` back to back (one read every two APB
 cycles) from the write until it reads 0 with the core out of reset. Each read
 gives ``COMMIT`` as it was at the end of its setup phase, and the reset takes
 hold between the third and the fourth ``clk`` edge that samples ``rst_n``
@@ -174,9 +171,9 @@ low. The rules are these:
 - ``COMMIT`` may read 0 while ``rst_n`` is still low only if its last read
   of 1 came less than two APB cycles after the fourth edge.
 
-In ``commit_reset`` with seed 9 the staged set is demanded for resets
-starting 1 to 40 cycles after the write, the reset set from cycle 65 on, and
-either set in between. Because the reads are 20 ns apart and a minimum reset
+In the second sweep (seed 7) the staged set is demanded for resets starting
+2 to 42 cycles after the write, the reset set from cycle 66 on, and either
+set in between. Because the reads are 20 ns apart and a minimum reset
 holds ``rst_n`` low for 14.2 ns, only the 80-cycle resets can show
 ``COMMIT`` falling too late in a reset.
 

@@ -1203,12 +1203,14 @@ module pcd_tb;
 
   // Polls until COMMIT reads 0 with the core out of reset
   task automatic wait_polled_commit();
+    realtime start;
+    start = $realtime;
     forever begin
       @(negedge clk);
       if (core_phase == CORE_RUN && rst_n) begin
         if (commit_state == COMMIT_NONE && poll_zero_time > core_run_time)
           break;
-        if ($realtime - core_run_time > 60.0 * apb_period_ns) begin
+        if ($realtime - (core_run_time > start ? core_run_time : start) > 60.0 * apb_period_ns) begin
           fail($sformatf("commit still pending 60 APB cycles after the core reset%s", commit_context));
           break;
         end
@@ -2487,8 +2489,10 @@ module pcd_tb;
       "extremes": test_extremes();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
-      "reset_both": test_reset_both();
-      "commit_reset": test_commit_reset();
+      "reset_both": begin
+        test_reset_both();
+        test_commit_reset();
+      end
       "stalls": test_stalls();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -20,7 +20,6 @@ RUNS=(
   "+test=reset_core +seed=5"
   "+test=reset_apb +seed=6"
   "+test=reset_both +seed=7"
-  "+test=commit_reset +seed=9"
   "+test=stalls +seed=8"
 )
 PERIOD_NS=0.888
