@@ -8,11 +8,12 @@ set_input_delay {*}$core_outside -max 355 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 
 # scan_en switches only with the 100 MHz scan clock and test_mode only
-# between tests, so their paths into the core clock get the shift period in
-# the flow. Their paths into the APB registers keep the crossings' one core
-# cycle, as sign-off's shift mode times them. Hold keeps its check at the
-# launch edge, so placement repairs it.
-set_max_delay 9768 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+# between tests, so their paths get the shift period in the flow. The bound
+# is a maximum delay, because the core-to-APB crossing bound would otherwise
+# take scan_en's paths to the APB scan flops' SE pins, which sign-off holds
+# by case analysis. Hold keeps its check at the launch edge, so placement
+# repairs it.
+set_max_delay 9768 -from [get_ports {scan_en test_mode}]
 
 # The scan ports carry data only while scan_en shifts, so the flow gives
 # their paths the shift period and keeps their hold check.
