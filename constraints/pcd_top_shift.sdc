@@ -14,10 +14,18 @@ if {[llength $scan_flops] > 0} {
 
 source [file join [file dirname [info script]] pcd_top_ports.sdc]
 
+# Clocks in shift mode
+# The tester drives both clocks at the shift period and in phase, so the
+# crossings' one-core-cycle bounds of the functional mode come off and setup
+# between the clocks is timed at the shift period. Hold between them stays
+# cut: the functional crossings are held by the scan flops' SE pins, and
+# every chain lies in one clock domain.
+unset_path_exceptions -setup -from [get_clocks core_clk] -to [get_clocks apb_clk]
+unset_path_exceptions -setup -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
 # Test inputs
-# scan_en and test_mode are therefore free, so both values of each are timed,
-# the reset synchronizers' bypass among them. Their paths into the APB
-# registers (the APB clock gates and the APB reset's bypass) are crossings,
-# which keep their one core cycle.
+# scan_en and test_mode are free, since the case analysis sits on the scan
+# flops, so both values of each are timed, the reset synchronizers' bypass
+# among them.
 set_input_delay {*}$core_outside -max 355 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]

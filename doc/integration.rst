@@ -139,7 +139,8 @@ Test
 
 The design has full scan with mux-D flops on 48 chains. Bits 8s+7..8s of
 ``scan_in`` and ``scan_out`` belong to slice s and bits 47..32 to the top.
-Each chain lies in one clock domain, and both clocks shift at 10 ns. The
+Each chain lies in one clock domain, and both clocks shift at 10 ns and in
+phase, since ``scan_en`` and ``test_mode`` reach registers of both. The
 only flops outside the chains are the reset synchronizers. ``scan_en``
 selects shift and also drives the SE pin of every clock gate. ``test_mode``
 bypasses the reset synchronizers and holds the slice gates open, so with it

@@ -355,7 +355,7 @@ Clocks and modes
    * - ``apb_clk``
      - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
-     - 10 ns
+     - 10 ns, in phase with ``core_clk``
 
 Uncertainty is 27 ps for setup and 8 ps for hold in both modes. A slice has
 only ``core_clk``.

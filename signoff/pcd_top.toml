@@ -1,5 +1,8 @@
 include = "signoff/pcd_top.limits.toml"
 design = "design.json"
+# In shift mode the tester drives both clocks in phase at 10 ns; the
+# functional mode's constraints keep them apart.
+related_clocks = [["core_clk", "apb_clk"]]
 
 [vars]
 stage = "final"
@@ -160,7 +163,7 @@ reason = "the transfer registers hold the committed set while the request is pen
 scheme = "static"
 from = ["scan_en", "test_mode"]
 modes = ["shift"]
-reason = "scan_en keeps one value through each shift or capture cycle and test_mode through a whole test; their paths into the APB registers keep the crossings' bound"
+reason = "scan_en keeps one value through each shift or capture cycle and test_mode through a whole test, and in shift mode both clocks run in phase"
 
 # Scan inputs in the functional mode, where their paths are false
 [[crossing]]
