@@ -22,26 +22,7 @@ link_design pcd_slice
 # The SPEF is read again after the constraints, which set the port loads.
 set ::clock_tree_built 1
 read_spef $spef
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
-# so a shift session reads the shift constraints without their case
-# analysis, as flat timing does.
-if {$mode eq "shift"} {
-  set file [open $constraints_dir/pcd_slice_shift.sdc]
-  set lines [split [read $file] \n]
-  close $file
-  set kept [lsearch -all -inline -not -regexp $lines {^set_case_analysis }]
-  if {[llength $lines] - [llength $kept] != 2} {
-    error "BUDGET FAIL: the slice's shift constraints hold [expr {[llength $lines] - [llength $kept]}] ports by case analysis, not scan_en and test_mode"
-  }
-  set text [string map [list {[file dirname [info script]]} $constraints_dir] [join $kept \n]]
-  set free $out.free.sdc
-  set file [open $free w]
-  puts $file $text
-  close $file
-  read_sdc $free
-} else {
-  read_sdc $constraints_dir/pcd_slice_$mode.sdc
-}
+read_sdc $constraints_dir/pcd_slice_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
