@@ -245,8 +245,8 @@ Checks on the layout
 
 Sign-off runs the bench on the synthesized and the final netlists (26 runs
 at each level) and measures coverage, and in the release 1.0, 1.1 and 1.2 builds
-both levels pass both checks (100% of lines and branches at the slice, 99.5% and
-99.1% at the top). The project's own checks on the layout are the scan
+and the eleventh pass both levels pass both checks (in the eleventh pass 100% of
+lines and branches at the slice, 99.6% and 99.1% at the top). The project's own checks on the layout are the scan
 shift simulation through every chain (``make scan-shift``), flat timing
 across both levels with each level's extracted parasitics (``make
 flat-timing``), the port-budget table (``make port-budgets``), the
@@ -254,9 +254,9 @@ idle-power ratio (``make idle-ratio``), the threshold-voltage mix and
 utilization (``make cell-mix``), the clock-tree slew at every tree pin
 (``make clock-slew``), the round trip on the final netlists (``make
 roundtrip-netlist``) and the floorplan check on placed levels (``make
-check-floorplan``). Their results on releases 1.0, 1.1 and 1.2 are in
-the run records (runs, Release 1.0, Own checks, Ninth pass, Own checks, and
-Tenth pass, Own checks).
+check-floorplan``). Their results on releases 1.0, 1.1 and 1.2 and on the
+eleventh pass are in the run records (runs, Release 1.0, Own checks, Ninth
+pass, Own checks, Tenth pass, Own checks, and Eleventh pass, Own checks).
 
 The ECO stage at both levels checks that the clock tree keeps its wires.
 A clock net whose wire changed by more than a small reroute (a 25 um box or

@@ -4,7 +4,8 @@ Run records
 Each run below was made from the commit that it names, with the flow's
 thread count fixed at 8 (at 6 for slice run 3 and the top's second pass, at
 4 for the finishing of the top's third pass).
-The RTL is frozen (`RTL freeze`_). Timing is at the slow corner (SS, 0.63 V, 100 C)
+The RTL was frozen at `RTL freeze`_ and changed again for the eleventh pass
+(the commit handshake and the status synchronizers of the top). Timing is at the slow corner (SS, 0.63 V, 100 C)
 with the fast corner loaded, 5% OCV (10% on the SRAMs), 27 ps setup and 8 ps
 hold uncertainty, with ideal clocks up to placement and the built tree after
 it.
@@ -339,6 +340,33 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (36 of 154 windows)
      - 5,318
+   * - `Eleventh pass`_, slice, sign-off
+     - slice
+     - final
+     - +22.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (36 of 154 windows)
+     - 5,320
+   * - `Eleventh pass`_, top, global route
+     - top
+     - global route
+     - -50.5
+     -
+     -
+     - 0
+     -
+     -
+   * - `Eleventh pass`_, top, sign-off
+     - top
+     - final
+     - +19.3
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,845
 
 The records:
 
@@ -356,6 +384,7 @@ The records:
 - `Eighth pass`_
 - `Ninth pass`_
 - `Tenth pass`_
+- `Eleventh pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -371,3 +400,4 @@ The records:
 .. _Eighth pass: eighth_pass.rst
 .. _Ninth pass: ninth_pass.rst
 .. _Tenth pass: tenth_pass.rst
+.. _Eleventh pass: eleventh_pass.rst
