@@ -316,13 +316,12 @@ Resets
      - everything in the core, including the active parameter set
 
 The resets act through two-flop synchronizers, so a reset takes hold in the
-third cycle of its clock after its pin falls. Cycles after a pin changes
-count from cycle 0, the cycle that ends at the first clock edge that samples
-the new level. From then until the core leaves reset,
-``sym_tready``, ``chl_tready`` and ``sgn_tvalid`` are low, and the readies
-rise between the third and the eighth cycle after ``rst_n`` rises. Likewise
-``apb_pready`` is low from then until the fourth ``apb_clk`` cycle after
-``apb_rst_n`` rises.
+third cycle of its clock after its pin falls. From then until the core
+leaves reset, ``sym_tready``, ``chl_tready`` and ``sgn_tvalid`` are low, and
+the readies rise between the third and the eighth cycle after ``rst_n``
+rises. Likewise ``apb_pready`` is low from then until the fourth ``apb_clk``
+cycle after ``apb_rst_n`` rises. Cycles after a pin changes count from cycle
+0, the cycle that ends at the first clock edge that samples the new level.
 
 A reset of one domain alone leaves the other running. A core reset sets the
 active set to the reset values. A commit that is pending when the reset takes
