@@ -63,15 +63,16 @@ Clocks and resets
    * - ``apb_clk``
      - ``apb_clk``
      - 10 ns
-     - 10 ns
+     - 10 ns, in phase with ``clk``
      - the register file only
 
 Both clocks come from the chip. The block has no PLL, divider or clock mux,
 and the clock root of ``core_clk`` is at the die centre. ``apb_clk`` is
 asynchronous to ``core_clk`` and every crossing is synchronized inside, so
 the chip must treat the two clocks as asynchronous and need not relate their
-phases. The block was closed with 27 ps of setup and 8 ps of hold
-uncertainty, and jitter at the pins must stay within that.
+phases in the functional mode. In the shift mode both run at 10 ns and in
+phase, as given under Test. The block was closed with 27 ps of setup and 8 ps
+of hold uncertainty, and jitter at the pins must stay within that.
 
 The slices are gated at their clock roots by the block's own scheduler, so no
 clock enable is ever needed from outside and ``clk`` can run whenever the
@@ -358,5 +359,6 @@ Rules for the chip
   (INUYAMA-PCD interface, Parameters).
 - No clock enable, clock gate control or power-down input is needed from
   outside.
-- ``apb_clk`` is asynchronous to ``clk``, and ``STATUS`` lags the core by up
-  to three APB cycles.
+- ``apb_clk`` is asynchronous to ``clk`` in the functional mode, and
+  ``STATUS`` lags the core by up to three APB cycles. In the shift mode the
+  two clocks run in phase at 10 ns.

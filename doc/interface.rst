@@ -12,7 +12,8 @@ Top ports
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``,
 and APB ports on the rising edge of ``apb_clk``. Both clocks run at the
-periods of the specification's Clocks and modes, with any phase between them.
+periods of the specification's Clocks and modes, with any phase between them
+in the functional mode and in phase in the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ periods of the specification's Clocks and modes, with any phase between them.
    * - ``apb_clk``
      - in
      - 1
-     - APB clock, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk`` in the functional mode, in phase
+       with it in the shift mode
    * - ``apb_rst_n``
      - in
      - 1
