@@ -113,6 +113,9 @@ $(eval $(call level_stages,pcd_top,top,$(TOP_SDC),$(SLICE_VIEWS)))
 slice-place: $(SLICE)/place.odb
 
 # ECO on extracted wires: extraction, edits and the reroute of the changed nets
+# The top first takes a clock ECO (flow/clock_eco_top.tcl), which mends clock
+# pins over the slew limit and registers on port paths that clock too late,
+# on the routed tree, so that the timing ECO repairs the new arrivals.
 # The top takes a second round from the first one's result. Its first round
 # repairs the nets that it adds on no parasitics at all, so their real wires
 # are timed only in the second: in a sixth-pass trial one round repaired
@@ -120,8 +123,11 @@ slice-place: $(SLICE)/place.odb
 # -83.0 ps, behind a buffer that its slew repair put into a register's
 # fanout tree.
 define eco_stages
-	$(call run_stage,$(1),eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call run_stage,$(1),eco,$(OPENROAD) flow/$(if $(filter pcd_top,$(1)),eco_top,eco).tcl)
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),clock_eco_extract,$(OPENROAD) flow/eco_extract.tcl))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),clock_eco,$(OPENROAD) flow/clock_eco_top.tcl))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),clock_eco_route,$(OPENROAD) flow/clock_eco_route.tcl))
+	$(call run_stage,$(1),eco_extract,$(if $(filter pcd_top,$(1)),ECO_FROM=clock_eco) $(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,$(1),eco,$(if $(filter pcd_top,$(1)),ECO_FROM=clock_eco) $(OPENROAD) flow/$(if $(filter pcd_top,$(1)),eco_top,eco).tcl)
 	$(call run_stage,$(1),eco_route,sh flow/eco_route.sh $(OPENROAD))
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2_extract,ECO_FROM=eco $(OPENROAD) flow/eco_extract.tcl))
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2,ECO_FROM=eco $(OPENROAD) flow/eco_top.tcl))
@@ -170,7 +176,8 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call run_stage,$(1),detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
-  $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt flow/eco_top.tcl flow/top_legalize.tcl) FORCE
+  $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt flow/eco_top.tcl flow/top_legalize.tcl flow/clock_eco_top.tcl \
+    flow/clock_eco_route.tcl flow/clock_trim.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
 	$(if $(filter pcd_top,$(1)),$(if $(filter 0,$(TOP_ECO)),$$(top_without_eco),$$(call eco_stages,$(1))),$$(call eco_stages,$(1)))

@@ -1,5 +1,8 @@
 # Top ECO edits, with the top's legalizing window
+# The first round starts from the clock ECO's result (ECO_FROM=clock_eco,
+# flow/clock_eco_top.tcl), the second from the first's (ECO_FROM=eco).
 source [file dirname [info script]]/top_legalize.tcl
+set second_round [expr {[info exists ::env(ECO_FROM)] && $::env(ECO_FROM) eq "eco"}]
 
 # Slow loads
 # repair_design finds a net's slew on the extracted wires but buffers it on
@@ -72,7 +75,7 @@ proc split_slow_loads {limit buffer_cell} {
     lappend splits [list [$net getName] $moved $x $y]
   }
 
-  set round [expr {[info exists ::env(ECO_FROM)] ? "second" : "first"}]
+  set round [expr {$::second_round ? "second" : "first"}]
   set index 0
   foreach split $splits {
     lassign $split name moved x y
@@ -95,7 +98,7 @@ proc repair_design {args} {
 # gate on the worst driver's net and timed the new nets on no parasitics: it
 # read +20.2 ps where the reroute then gave -7.7 ps, against +3.8 ps before
 # the round. A resized cell keeps its nets and their extracted wires.
-if {[info exists ::env(ECO_FROM)]} {
+if {$second_round} {
   rename repair_timing repair_timing_any_move
   proc repair_timing {args} {
     if {"-setup" in $args} { lappend args -skip_gate_cloning -skip_buffering }
