@@ -128,12 +128,13 @@ whole die, are the block's power pins, and the chip grid must connect to
 them. The block routes signals on M1 to M7 and power on M8 and M9, so no
 chip wiring can cross it. The static drop inside the block is budgeted from
 its power pins (INUYAMA-PCD specification, Floorplan, Top), and the drop of
-the chip grid up to those pins comes on top of it. At sign-off of release
-1.1, with ideal supplies at the points that each level's configuration
+the chip grid up to those pins comes on top of it. At sign-off of the
+current build (run records, Eleventh pass and Twelfth pass), with ideal
+supplies at the points that each level's configuration
 names for every rail (475 for the slice, and 396 for the block, six on the
-strap under each of 66 bumps), the slice alone drops 0.45% and the whole block
-1.26% on VDD and 1.37% on VSS, at the typical corner and the workload's power (170.0 mW for
-the block).
+strap under each of 66 bumps), the slice alone drops 0.45% and the whole
+block 1.26% on VDD and 1.37% on VSS, at the typical corner and the
+workload's power (170.0 mW for the block).
 
 Test
 ----
@@ -279,7 +280,8 @@ the trunk. The common delay is set when the tree is built, so that the top's
 registers reach the slices' registers, and the top's leaves are then trimmed
 to no earlier than the slices' register mean less 5 ps.
 
-In the final layouts of release 1.2, on the flow's own extraction, the
+In the final layouts of the current build (run records, Eleventh pass for
+the slice and Twelfth pass for the top), on the flow's own extraction, the
 arrivals are:
 
 .. list-table::
@@ -289,20 +291,20 @@ arrivals are:
      - SS (ps)
      - FF (ps)
    * - slice ``clk`` pins, after the top's port
-     - 169.1 to 171.2
-     - 114.3 to 116.1
+     - 173.8 to 174.7
+     - 115.5 to 116.3
    * - slice registers, after the slice's pin
-     - 266.1 to 324.6 (mean 301.1)
-     - 176.4 to 213.5 (mean 197.6)
+     - 263.8 to 315.6 (mean 293.4)
+     - 174.9 to 206.1 (mean 191.4)
    * - top registers, after the port
-     - 426.5 to 489.3 (mean 458.8)
-     - 280.4 to 324.7 (mean 301.7)
+     - 421.5 to 499.6 (mean 456.1)
+     - 279.6 to 334.0 (mean 298.6)
 
 The slice's timing views carry the mean insertion delay at each corner
-(292.0 ps at SS, 232.5 ps at TT and 202.4 ps at FF, written beside the
+(284.4 ps at SS, 225.6 ps at TT and 195.8 ps at FF, written beside the
 views in the slice's build folder as ``pcd_slice_insertion_slow.txt`` and
 likewise for typical and fast), and the views have no driver on ``clk``.
-The uncommon clock paths of the boundary are therefore about 280 to 330 ps
+The uncommon clock paths of the boundary are therefore about 260 to 320 ps
 at SS on each side.
 
 The measured figure of each port group is its worst slack: with the slice
@@ -320,29 +322,29 @@ on a missing or negative figure. Setup is at SS and hold at FF.
      - flat, setup and hold (ps)
    * - ``ctl_*``, ``cfg_*``, ``ld_*``, ``rst_n``, ``clk_en`` (in)
      - 550 ps, 311 ps, -5 ps
-     - +18.7, +13.2
-     - +200.7, +30.2
+     - +22.8, +13.1
+     - +201.4, +35.8
    * - ``res_valid``, ``res_context``, ``res_data`` (in)
      - 450 ps, 411 ps, -5 ps
-     - +78.5, +11.8
-     - +339.4, +48.1
+     - +74.4, +10.2
+     - +336.0, +46.0
    * - ``psum_*``, ``sign_*`` (out)
      - 500 ps, 361 ps, -45 ps
-     - +96.4, +14.7
-     - +199.7, +14.7
+     - +96.8, +14.8
+     - +225.6, +15.0
    * - ``scan_in[7:0]`` (in, shift)
      - 5.0 ns, 4.97 ns, -25 ps
-     - +4,629.8, +25.0
-     - +4,907.9, +60.9
+     - +4,633.9, +11.7
+     - +4,903.7, +53.2
    * - ``scan_out[7:0]`` (out, shift)
      - 5.0 ns, 4.97 ns, -35 ps
-     - +4,741.4, +21.7
-     - +4,977.0, +90.1
+     - +4,746.2, +22.0
+     - +4,925.3, +87.8
 
-The figures are from release 1.2, the flat ones from its run of flat
-timing, which passes in both modes (run records, Tenth pass). The
-slice-alone figures are the slice's of release 1.0, whose files release 1.2
-keeps. The slice's sign-off configuration carries the same
+The figures are from the current build's run of the port budgets (run
+records, Twelfth pass), the slice-alone ones on the eleventh pass's slice
+and the flat ones from flat timing of both final netlists, which passes in
+both modes. The slice's sign-off configuration carries the same
 budgets as its constraints.
 
 Rules for the chip

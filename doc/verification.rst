@@ -246,7 +246,8 @@ Checks on the layout
 Sign-off runs the bench on the synthesized and the final netlists (26 runs
 at each level) and measures coverage, and in the release 1.0, 1.1 and 1.2 builds
 and the eleventh pass both levels pass both checks (in the eleventh pass 100% of
-lines and branches at the slice, 99.6% and 99.1% at the top). The project's own checks on the layout are the scan
+lines and branches at the slice, 99.6% and 99.1% at the top), as does the
+twelfth pass's top (99.6% and 99.1%). The project's own checks on the layout are the scan
 shift simulation through every chain (``make scan-shift``), flat timing
 across both levels with each level's extracted parasitics (``make
 flat-timing``), the port-budget table (``make port-budgets``), the
@@ -255,8 +256,15 @@ utilization (``make cell-mix``), the clock-tree slew at every tree pin
 (``make clock-slew``), the round trip on the final netlists (``make
 roundtrip-netlist``) and the floorplan check on placed levels (``make
 check-floorplan``). Their results on releases 1.0, 1.1 and 1.2 and on the
-eleventh pass are in the run records (runs, Release 1.0, Own checks, Ninth
-pass, Own checks, Tenth pass, Own checks, and Eleventh pass, Own checks).
+eleventh and twelfth passes are in the run records (runs, Release 1.0, Own
+checks, Ninth pass, Own checks, Tenth pass, Own checks, Eleventh pass, Own
+checks, and Twelfth pass, Own checks).
+
+The top's clock ECO, ahead of the timing ECO, changes the clock tree on
+purpose: it reroutes the nets that it edits, and lists any other clock net
+whose wire the reroute changed; a clock net left without a wire fails it.
+Its effect on the tree is judged by sign-off's clocks check and the own
+clock-slew check on the finished top.
 
 The ECO stage at both levels checks that the clock tree keeps its wires.
 A clock net whose wire changed by more than a small reroute (a 25 um box or

@@ -367,6 +367,15 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows)
      - 4,845
+   * - `Twelfth pass`_, top, sign-off
+     - top
+     - final
+     - +20.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,847
 
 The records:
 
@@ -385,6 +394,7 @@ The records:
 - `Ninth pass`_
 - `Tenth pass`_
 - `Eleventh pass`_
+- `Twelfth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -401,3 +411,4 @@ The records:
 .. _Ninth pass: ninth_pass.rst
 .. _Tenth pass: tenth_pass.rst
 .. _Eleventh pass: eleventh_pass.rst
+.. _Twelfth pass: twelfth_pass.rst

@@ -10,48 +10,46 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the final top of the eleventh pass with its four slices
+The picture shows the final top of the twelfth pass with its four slices
 inside their outlines (queue SRAMs at the spine's ends, the hub between the
 slices' hub ends, the slices' port edges facing the spine); `make picture`
 draws both levels from their final layouts.
 
-## Current build (eleventh pass)
+## Current build (twelfth pass)
 
-The eleventh pass (runs: Eleventh pass) built both levels from an empty
-build folder with the thread count fixed at 8: the slice at commit a05aab4,
-whose slice files are those of the current RTL and flow, and the top by
-`make signoff` at commit a6a08d8. It carries the commit handshake that
-survives a core reset, the status synchronizers without reset, shift-mode
-constraints under which every scan flop has a clock, and the top's flow
-constraints with their hold check on the test inputs. The top's final
-sign-off ran at commit 14a3709, whose shift constraints time the two clocks
-in phase, on the same layout.
+The current build is signed off at both levels. Its slice is the eleventh
+pass's (runs: Eleventh pass), built from an empty build folder at commit
+a05aab4, whose slice files are those of the current RTL and flow. Its top
+is the eleventh pass's top, built there by `make signoff` at commit a6a08d8
+up to its routed database, and finished by the twelfth pass (runs: Twelfth
+pass) through the new clock ECO and the timing ECO at commit d866160, with
+the thread count fixed at 8. It carries the commit handshake that survives
+a core reset, the status synchronizers without reset, shift-mode
+constraints under which every scan flop has a clock and the two clocks are
+timed in phase, and the top's flow constraints with their hold check on the
+test inputs.
 
-- slice: SIGNOFF PASS pcd_slice, 28 passed, with setup +22.7 ps at SS,
-  hold +9.2 ps at FF, port skew 29.6 ps, IR drop 0.45%, 38.3 mW at TT;
-- top: SIGNOFF FAIL pcd_top, 28 passed, failed on clocks alone: 32 port
-  registers (`sgn_tdata[31:0]`, behind one unsplit clock gate) clock
-  62.3 ps after the port registers' mean at SS against 44.4 ps. The item
-  stands in `signoff/pending`, under which the clocks check reads OPEN.
-  Setup is +19.3 ps at SS, hold +8.2 ps at FF, clock slew at the registers
-  39.9 ps at TT, no router marker, IR drop 1.37%, 170.0 mW at TT.
+- slice: SIGNOFF PASS pcd_slice, 28 passed (eleventh pass), with setup
+  +22.7 ps at SS, hold +9.2 ps at FF, port skew 29.6 ps, IR drop 0.45%,
+  38.3 mW at TT;
+- top: SIGNOFF PASS pcd_top, 29 passed (twelfth pass, commit 8314839), with
+  setup +20.1 ps at SS, hold +9.3 ps at FF, port skew 29.5 ps against
+  44.4 ps, clock slew at the registers 39.5 ps at TT, no router marker, IR
+  drop 1.37%, 170.0 mW at TT.
 
-The design is therefore not signed off at the top. The next step is a
-scripted ECO on the routed top that feeds that gate from an earlier
-repeater, about 70 ps earlier.
-
-Of the project's own checks on this build, the model and simulations, scan
-shift, flat timing in both modes (setup +13.9 ps at SS, hold +1.0 ps at FF,
+Every own check passes on this build: the model and simulations, scan
+shift, flat timing in both modes (setup +17.3 ps at SS, hold +9.2 ps at FF,
 every register clock pin with a clock edge), the port budgets, the idle
-ratio (7.32%), cell mix and the round trip on the final netlists pass. The top's clock slew at
-every tree pin fails on 3 of 10,749 pins (73.2 ps at SS), at the inputs of
-trunk repeaters on the same clock net as the late gate. `signoff/pending`
-lists both open items.
+ratio (7.35%), cell mix, the clock slew at every tree pin (top worst
+56.0 ps at SS, slice 55.8 ps) and the round trip on the final netlists.
+`signoff/pending` is empty. No `--release` run was made, and the top was
+not built by one `make signoff` from a clean checkout with the clock ECO in
+the flow (runs: Twelfth pass, Open items).
 
 ### Release 1.2
 
-Release 1.2 was the last build signed off at both levels, on the RTL before
-the commit handshake and the status synchronizers changed: the build of the
+Release 1.2 was the last release, on the RTL before the commit handshake
+and the status synchronizers changed: the build of the
 tenth pass (runs: Tenth pass), the flow at commit 7d41233. Its top read
 SIGNOFF PASS with 29 passed (30 at its release run), its slice SIGNOFF PASS
 with 28 passed (29 at a release, eighth pass), and every own check passed.
@@ -84,28 +82,28 @@ slice's files have not changed since release 1.0.
 
 ## Targets and results
 
-All figures are from the eleventh pass (runs: Eleventh pass), sign-off's
-extraction and the own checks on its final layouts, unless another run is
-named.
+All figures are from the current build (runs: Eleventh pass for the
+slice, Twelfth pass for the top), sign-off's extraction and the own checks
+on its final layouts, unless another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +22.7 ps at SS, hold +9.2 ps at FF; top: setup +19.3 ps at SS, hold +8.2 ps at FF; shift mode with every scan flop clocked: slice +3,380.8 ps, top +747.0 ps setup at SS |
-| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 418.3 to 520.3 ps at SS (mean 458.0 ps, skew 102.0 ps), slices' registers at 293.4 ps after pins at 173.7 to 174.7 ps; port skew 62.3 ps against 44.4 ps (open, `signoff/pending`); clock slew at the registers 39.9 ps at TT; the own check at every tree pin fails on 3 trunk repeaters' inputs (73.2 ps worst at SS, open) |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +22.7 ps at SS, hold +9.2 ps at FF; top: setup +20.1 ps at SS, hold +9.3 ps at FF; shift mode with every scan flop clocked: slice +3,380.8 ps, top +747.1 ps setup at SS |
+| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 421.5 to 499.6 ps at SS (mean 456.1 ps, skew 78.1 ps), slices' registers at 293.4 ps after pins at 173.8 to 174.7 ps; port skew 29.5 ps against 44.4 ps; clock slew at the registers 39.5 ps at TT; own clock-slew check passes (worst tree pin 56.0 ps at SS) |
 | slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 263.8 to 315.6 ps at SS (mean 293.4 ps, skew 51.8 ps), port skew 29.6 ps; own clock-slew check passes (worst tree pin 55.8 ps at SS) |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
 | lanes | 4 to 8 | 4 (runs: Trial synthesis) |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
-| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +10.2 ps (residuals, hold at FF), worst flat margin +1.0 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +10.2 ps (residuals, hold at FF), worst flat margin +15.0 ps (outputs, hold at FF) (integration notes, Slice boundary) |
 | slice cells (estimate) | 27,000 | 39,580 synthesized |
 | top cells (estimate) | 11,000 | 20,346 synthesized |
 | placed cells (estimate) | about 119,000 | about 178,700 synthesized, with four slices |
 | slice outline | aspect 1:1.3, 54% start utilization | 104.33 x 135.54 um (runs: RTL freeze) |
 | die | slices two by two, channels at most 10 um | 249.75 x 282.15 um, channel 9.952 um |
-| SLVT share | at most 35% of cells | slice 6.9%, top 10.2% |
+| SLVT share | at most 35% of cells | slice 6.9%, top 10.1% |
 | scan chains | at most about 500 flops | 333 (slice), 420 (top), the longest in the scan shift run |
 | scan shift | every chain shifts through | slice: 8 chains; top: 48 chains, on the final netlists |
-| idle power | at most 15% of full load | 7.32% (5.015 of 68.485 mW at TT, netlist activity, sign-off's extraction) |
+| idle power | at most 15% of full load | 7.35% (5.032 of 68.502 mW at TT, netlist activity, sign-off's extraction) |
 | static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.37% at 170.0 mW at TT |
 | coverage | at least 90% of lines and branches | slice 100% and 100%; top 99.6% and 99.1% |
 
@@ -124,7 +122,7 @@ them too:
 | SPEF | `LEVEL.spef`, from the kit's one set of extraction rules, which serves the SS, TT and FF corners alike |
 | SDC | `LEVEL_func.sdc` and `LEVEL_shift.sdc`, the constraints of each mode as the final layout reads them |
 
-None of them is committed. The integration notes (doc/integration.rst) say
+None of them is committed. The INUYAMA-PCD integration notes say
 how the block and its slices are placed, clocked, reset, tested and powered.
 
 ## Running
@@ -146,9 +144,15 @@ hand-off views, runs the sign-off command at both levels (the slice's while
 the top is built) and then the project's own checks, and fails at the end if
 any part failed. It takes about three hours at 8 threads and runs outside CI
 (runs: Eleventh pass: the slice about 1 h, the top about 50 min, the top's
-sign-off about 25 min and the own checks about 50 min).
+sign-off about 25 min and the own checks about 50 min; the clock ECO of the
+twelfth pass adds about 7 min to the top).
 Both levels end with the ECO stage on extracted wires, which keeps every
-routed wire but those of the nets it changes. A clock net whose wire
+routed wire but those of the nets it changes. At the top it begins with a
+clock ECO on the routed tree: a clock pin over 95% of the 60 ps slew limit
+takes a copy of its driver beside it, and registers on port paths that
+clock more than 80% of the port-skew limit after their mean take their
+clock gate up the tree; the timing ECO's two rounds then repair the new
+arrivals. A clock net whose wire
 changed by more than a small reroute (a 25 um box and 5 um of wire) is
 extracted again, and the stage fails unless each of its loads' arrivals
 moved within the range of the other clock loads. The
