@@ -28,7 +28,8 @@ Each run is one ``+test=NAME`` entry of the bench, and all twelve take about
    * - ``queue_sets``
      - vectors on many sets and banks while ``sgn_tready`` is low: exactly
        256 sign vectors and 256 waiting symbol vectors are taken, then all
-       drain in order
+       drain in order; then ``STATUS`` with one and with two sign vectors
+       held at the port (sign queue not empty) and after they leave
    * - ``bank_swap``
      - loading one bank while vectors run on the other, a beat for a bank in
        use, and the acceptance-order case of a beat between two vectors on
@@ -236,7 +237,8 @@ Known weaknesses
   It does check that two vectors starting one phase apart can run on
   different sets, which they must when a commit lands between their starts.
 - STATUS bits are checked only at the values that hold for several APB
-  cycles, and right after an APB reset, because they lag the core.
+  cycles, and right after an APB reset, because they lag the core. A bit
+  that is wrong for only a cycle or two at a time would not be seen.
 - The channel loader costs two cycles whenever consecutive beats go to
   different slices. The bench allows those stalls and checks nothing finer.
 

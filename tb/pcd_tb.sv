@@ -1478,6 +1478,27 @@ module pcd_tb;
     sgn_mode = READY_HIGH;
     wait_vectors_done();
     check(output_vectors == first + total, "not every vector came out");
+
+    // STATUS[2] with one and with two sign vectors held past the queue's
+    // memory, in the output register alone and with its spare entry: the
+    // queue is not empty while a vector waits at the port.
+    wait_apb_cycles(4);
+    expect_status(32'h0000_0007, 32'h0000_0007, "sign queue drained");
+    sgn_mode = READY_LOW;
+    first = output_vectors;
+    for (int held = 1; held <= 2; held++) begin
+      send_random_vector(0, held - 1, 0);
+      wait_accepted(first + held, 400 * scale);
+      wait_cycles(1400 * scale);
+      check(sgn_tvalid, $sformatf("no sign vector offered with %0d held", held));
+      wait_apb_cycles(4);
+      expect_status(32'h0000_0003, 32'h0000_0007, $sformatf("%0d sign vector(s) held at the port", held));
+    end
+    sgn_mode = READY_HIGH;
+    wait_vectors_done();
+    check(output_vectors == first + 2, "the held sign vectors did not come out");
+    wait_apb_cycles(4);
+    expect_status(32'h0000_0007, 32'h0000_0007, "sign queue drained after the held vectors");
   endtask
 
   task automatic test_bank_swap();
