@@ -186,6 +186,31 @@ set south_pitch [place_edge $south_pins 0]
 puts [format "floorplan: %d pins north at %.3f um, %d south at %.3f um" \
   [llength $north_pins] $north_pitch [llength $south_pins] $south_pitch]
 
+# Tie cells
+# Synthesis maps each kind of constant to one tie cell, whose net at the top
+# reaches the APB read-data buffers, the queue SRAMs' unused write-data pins
+# and gates in the register block. Each load takes a tie cell of its own
+# beside it, so that no constant net spans the die.
+set tie_loads 0
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  lassign [split $tie /] tie_cell tie_port
+  set library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$tie_cell/$tie_port
+}
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads != 1} {
+      error "floorplan: tie cell [$inst getName] drives $loads loads"
+    }
+    incr tie_loads
+  }
+}
+puts "floorplan: $tie_loads tie cells, each with one load"
+
 # Taps and keep-outs
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 1.0 -halo_width_y 1.0
