@@ -98,11 +98,33 @@ proc repair_design {args} {
 # gate on the worst driver's net and timed the new nets on no parasitics: it
 # read +20.2 ps where the reroute then gave -7.7 ps, against +3.8 ps before
 # the round. A resized cell keeps its nets and their extracted wires.
+# The resizer times a resized cell's nets on global-routing estimates,
+# which can read well ahead of their extracted wires, so the setup repair
+# is read again on the extraction and repeated, up to three passes, until
+# the core clock's worst path meets the margin there. In a trial on the
+# thirteenth pass's finished top, one pass read +27.9 ps on its estimates
+# where the extraction gave +13.8 ps, and a second pass gave +20.4 ps.
+proc core_setup_worst {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -path_group core_clk] 0]
+  return [get_property $path slack]
+}
 if {$second_round} {
   rename repair_timing repair_timing_any_move
   proc repair_timing {args} {
-    if {"-setup" in $args} { lappend args -skip_gate_cloning -skip_buffering }
-    repair_timing_any_move {*}$args
+    global out
+    if {"-setup" ni $args} {
+      return [repair_timing_any_move {*}$args]
+    }
+    lappend args -skip_gate_cloning -skip_buffering
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      repair_timing_any_move {*}$args
+      global_route -end_incremental
+      read_spef $out/eco.spef
+      global_route -start_incremental
+      set worst [core_setup_worst]
+      puts [format "eco: setup pass %d reads %.1f ps on the extracted wires" $pass $worst]
+      if {$worst >= 20.0} break
+    }
   }
 }
 source [file dirname [info script]]/eco.tcl
