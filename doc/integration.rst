@@ -129,7 +129,7 @@ them. The block routes signals on M1 to M7 and power on M8 and M9, so no
 chip wiring can cross it. The static drop inside the block is budgeted from
 its power pins (INUYAMA-PCD specification, Floorplan, Top), and the drop of
 the chip grid up to those pins comes on top of it. At sign-off of the
-current build (run records, Eleventh pass and Twelfth pass), with ideal
+twelfth pass's build (run records, Eleventh pass and Twelfth pass), with ideal
 supplies at the points that each level's configuration
 names for every rail (475 for the slice, and 396 for the block, six on the
 strap under each of 66 bumps), the slice alone drops 0.45% and the whole
@@ -280,8 +280,9 @@ the trunk. The common delay is set when the tree is built, so that the top's
 registers reach the slices' registers, and the top's leaves are then trimmed
 to no earlier than the slices' register mean less 5 ps.
 
-In the final layouts of the current build (run records, Eleventh pass for
-the slice and Twelfth pass for the top), on the flow's own extraction, the
+In the final layouts of the twelfth pass's build (run records, Eleventh
+pass for the slice and Twelfth pass for the top), on the flow's own
+extraction, the
 arrivals are:
 
 .. list-table::
@@ -341,7 +342,7 @@ on a missing or negative figure. Setup is at SS and hold at FF.
      - +4,746.2, +22.0
      - +4,925.3, +87.8
 
-The figures are from the current build's run of the port budgets (run
+The figures are from the twelfth pass's run of the port budgets (run
 records, Twelfth pass), the slice-alone ones on the eleventh pass's slice
 and the flat ones from flat timing of both final netlists, which passes in
 both modes. The slice's sign-off configuration carries the same

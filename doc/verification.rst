@@ -268,6 +268,11 @@ whose wire the reroute changed; a clock net left without a wire fails it.
 Its effect on the tree is judged by sign-off's clocks check and the own
 clock-slew check on the finished top.
 
+The top's floorplan gives each load of a constant a tie cell of its own and
+fails if any tie cell drives other than one load. With the repair left out,
+it stops on the synthesized tie cell, which has 62 loads (runs, Thirteenth
+pass).
+
 The ECO stage at both levels checks that the clock tree keeps its wires.
 A clock net whose wire changed by more than a small reroute (a 25 um box or
 5 um of wire) is taken again from a new extraction, and its loads' arrivals

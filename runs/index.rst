@@ -376,6 +376,33 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 0 (145 of 725 windows)
      - 4,847
+   * - `Thirteenth pass`_, slice, sign-off (clean build of 12c6260)
+     - slice
+     - final
+     - +22.7
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 (36 of 154 windows)
+     - 5,320
+   * - `Thirteenth pass`_, top, sign-off (clean build of 12c6260)
+     - top
+     - final
+     - +20.1
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,847
+   * - `Thirteenth pass`_, top, sign-off (b811c31)
+     - top
+     - final
+     - +15.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 3 router markers; 0 (145 of 725 windows)
+     - 4,889
 
 The records:
 
@@ -395,6 +422,7 @@ The records:
 - `Tenth pass`_
 - `Eleventh pass`_
 - `Twelfth pass`_
+- `Thirteenth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -412,3 +440,4 @@ The records:
 .. _Tenth pass: tenth_pass.rst
 .. _Eleventh pass: eleventh_pass.rst
 .. _Twelfth pass: twelfth_pass.rst
+.. _Thirteenth pass: thirteenth_pass.rst

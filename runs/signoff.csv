@@ -31,17 +31,17 @@ pcd_top,bench_idle_start_ns,2686.2
 pcd_top,bench_lanes,4
 pcd_top,bench_workload_end_ns,23340.6
 pcd_top,bench_workload_start_ns,5154.4
-pcd_top,cell_area_um2,4846.73
+pcd_top,cell_area_um2,4888.81
 pcd_top,core_area_um2,69893.7
 pcd_top,die_area_um2,70467
 pcd_top,excepted_endpoints,392
 pcd_top,exceptions,11
-pcd_top,hold_slack_ns,0.009344
+pcd_top,hold_slack_ns,0.009548
 pcd_top,lane_cycles_per_vector,2048
 pcd_top,max_delays_ns,0.888
 pcd_top,period_ns,0.888
-pcd_top,power_mw,169.974
-pcd_top,setup_slack_ns,0.020102
+pcd_top,power_mw,170.001
+pcd_top,setup_slack_ns,0.015777
 pcd_top,synth_cells,20346
-pcd_top,timed_endpoints,30081
-pcd_top,wire_length_um,355526
+pcd_top,timed_endpoints,30063
+pcd_top,wire_length_um,362427

@@ -15,36 +15,40 @@ inside their outlines (queue SRAMs at the spine's ends, the hub between the
 slices' hub ends, the slices' port edges facing the spine); `make picture`
 draws both levels from their final layouts.
 
-## Current build (twelfth pass)
+## Current build (thirteenth pass)
 
-The current build is signed off at both levels. Its slice is the eleventh
-pass's (runs: Eleventh pass), built from an empty build folder at commit
-a05aab4, whose slice files are those of the current RTL and flow. Its top
-is the eleventh pass's top, built there by `make signoff` at commit a6a08d8
-up to its routed database, and finished by the twelfth pass (runs: Twelfth
-pass) through the new clock ECO and the timing ECO at commit d866160, with
-the thread count fixed at 8. It carries the commit handshake that survives
-a core reset, the status synchronizers without reset, shift-mode
-constraints under which every scan flop has a clock and the two clocks are
-timed in phase, and the top's flow constraints with their hold check on the
-test inputs.
+The current flow builds a top that is not signed off (runs: Thirteenth
+pass). Its slice is signed off: one `make signoff` of commit 12c6260 from
+an empty build folder built it, and its files are those of the current RTL
+and flow. The top was built from its floorplan at commit b811c31, where
+each load of a constant takes a tie cell of its own and the second round of
+the top's ECO repeats its setup repair on the extracted wires, with the
+thread count fixed at 8.
 
-- slice: SIGNOFF PASS pcd_slice, 28 passed (eleventh pass), with setup
-  +22.7 ps at SS, hold +9.2 ps at FF, port skew 29.6 ps, IR drop 0.45%,
-  38.3 mW at TT;
-- top: SIGNOFF PASS pcd_top, 29 passed (twelfth pass, commit 8314839), with
-  setup +20.1 ps at SS, hold +9.3 ps at FF, port skew 29.5 ps against
-  44.4 ps, clock slew at the registers 39.5 ps at TT, no router marker, IR
-  drop 1.37%, 170.0 mW at TT.
+- slice: SIGNOFF PASS pcd_slice, 29 passed, with setup +22.7 ps at SS,
+  hold +9.2 ps at FF, port skew 29.6 ps, IR drop 0.45%, 38.3 mW at TT;
+- top: SIGNOFF FAIL pcd_top, 27 passed, with setup +15.8 ps at SS and hold
+  +9.5 ps at FF, and two misses, both listed in `signoff/pending`:
+  - port skew: 89 of 668 port registers clock over the limit at SS, the
+    worst (`u_symbol_queue.skid_entry[0][0]_reg`) 49.9 ps after their mean
+    against 44.4 ps;
+  - three router markers on M6 where an ECO net meets `u_slice3`'s west
+    edge, at (144.9, 127.4) um.
 
 Every own check passes on this build: the model and simulations, scan
-shift, flat timing in both modes (setup +17.3 ps at SS, hold +9.2 ps at FF,
-every register clock pin with a clock edge), the port budgets, the idle
-ratio (7.35%), cell mix, the clock slew at every tree pin (top worst
-56.0 ps at SS, slice 55.8 ps) and the round trip on the final netlists.
-`signoff/pending` is empty. No `--release` run was made, and the top was
-not built by one `make signoff` from a clean checkout with the clock ECO in
-the flow (runs: Twelfth pass, Open items).
+shift, flat timing in both modes (setup +10.0 ps at SS, hold +7.3 ps at
+FF), the port budgets (worst flat margin +7.3 ps), the idle ratio (7.33%),
+cell mix, the clock slew at every tree pin (top worst 53.2 ps at SS) and
+the round trip on the final netlists.
+
+The `make signoff` of commit 12c6260 from an empty build folder repeated
+the twelfth pass's build here to the last figure (top setup +20.102 ps,
+wire 355,526 um), read SIGNOFF PASS at both levels (slice 29 passed, top 30
+passed) and passed every own check. A clean build of
+the same commit on other machines routed another top, on which the top's
+single tie net read 523.9 ps of slew at SS against 250 ps; that is what the
+tie cell for each load mends. Unless another run is named, the figures
+under Targets and results are the twelfth pass's.
 
 ### Release 1.2
 
@@ -82,9 +86,10 @@ slice's files have not changed since release 1.0.
 
 ## Targets and results
 
-All figures are from the current build (runs: Eleventh pass for the
-slice, Twelfth pass for the top), sign-off's extraction and the own checks
-on its final layouts, unless another run is named.
+All figures are from the twelfth pass's build (runs: Eleventh pass for
+the slice, Twelfth pass for the top), sign-off's extraction and the own
+checks on its final layouts, unless another run is named. The current
+flow's top differs (Current build).
 
 | target | specification | measured |
 |---|---|---|
@@ -168,7 +173,9 @@ final layouts and netlists `make scan-shift`, `make flat-timing`,
 `make roundtrip-netlist` and `make clock-figures`, each with a fault case
 that must fail (`make clock-slew-fault`, `make roundtrip-netlist-fault`,
 `make eco-clock-wires-fault`, `make eco-clock-arrivals-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
-default); runs repeat exactly only at a fixed count.
+default); runs repeat exactly only at a fixed count, and a clean build of
+the same commit on other machines has routed another top (runs:
+Thirteenth pass).
 `tests/run_bench.sh` runs the testbench alone. Stages are redone when the
 content of their inputs changes.
 
