@@ -450,7 +450,12 @@ delay, so the floor bounds the top's registers from below only: the tree
 builder's own arrival bounds them from above, and the clock stage reports
 both levels' means at SS and FF so that the run records can hold the two
 within 15 ps. A slice whose registers still clock more than 15 ps before
-the top's mean gets a short delay at its pin. Two repeaters split the
+the top's mean gets a short delay at its pin. The top's registers on port
+paths are then held near their own mean at SS, for sign-off's port skew
+(5% of the period): a clock gate, or a leaf buffer, whose port registers
+still clock more than 15 ps after that mean takes a BUFx4 of its own
+beside it, fed from a net of the ungated tree within 35 um that brings
+them nearest 5 ps after the mean. Two repeaters split the
 trunk in thirds, so each 47 um segment stays well inside the slew limit of
 60 ps at SS on any of the upper clock layers.
 
@@ -556,7 +561,10 @@ M6 pin reached by a via from M7 leads only to an M7 wire over the slice.
 The pins are 0.48 um long and end 0.06 um short of the core, where the M6
 straps end. Within 0.2 um of the port edge M1 and M3 are blocked. The slice
 reaches each pin by a via from M5 in its inner 0.28 um, and the slice's M5
-straps keep 2 um clear of the edge for those vias.
+straps keep 2 um clear of the edge for those vias. On the top's side, M5
+and M7 are blocked for routing within 0.2 um outside each port edge, so
+that no via lands an M6 wire end beside the pins' ends; the top's wires
+reach the pins on M6 across that band.
 
 Top
 ~~~

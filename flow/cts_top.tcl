@@ -754,6 +754,215 @@ puts "cts: [advance_units {u_symbol_queue u_channel_loader} 10.0 $clock_root] cl
 
 puts "cts: [split_slow_clock_nets 50.0 40.0] clock buffers for slow nets after the moves"
 
+# Late port registers
+# Sign-off holds the registers on the core clock's port paths within 5% of
+# the period of their mean arrival at SS. The moves above join gates to nets
+# further up the tree, and the buffers that the split then puts on those
+# nets can delay them again by a stage. A gate (or leaf buffer) whose port
+# registers still clock more than 15 ps after their mean therefore takes a
+# BUFx4 of its own beside it, fed from a net of the ungated tree within
+# 35 um whose arrival, with the new wire's delay, brings them nearest 5 ps
+# after the mean. The net it joins gains one buffer input and one wire, not
+# the gate's load, and takes at most two such buffers a round; nets that
+# reach a slice or an SRAM, or read over 45 ps of slew, take none. Each of
+# four rounds is judged on a fresh timing update, and a buffer placed in an
+# earlier round may move to another net.
+proc port_register_clocks {} {
+  set clocks {}
+  set starts {}
+  # The data ports: scan, test and reset inputs reach registers of their own.
+  set inputs [lmap port [all_inputs -no_clocks] {
+    expr {[regexp {^(scan_|test_mode$|rst_n$|apb_rst_n$)} [get_full_name $port]] ? [continue] : $port}
+  }]
+  lappend starts {*}[get_fanout -from $inputs -endpoints_only -flat]
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    lappend starts [get_property $path startpoint]
+  }
+  foreach pin $starts {
+    if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst]} continue
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    dict set clocks [$inst getName]/CLK $clock
+  }
+  return $clocks
+}
+
+proc lift_late_registers {limit stop_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Wire delay of a clock wire of L um at the estimate's 51.4 ohm and
+  # 0.145 fF per um: half the product of its resistance and capacitance,
+  # taken 1.5 times for the slew that it adds
+  set wire_factor [expr {1.5 * 0.5 * 51.4 * 0.1445e-3}]
+  set lifted 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    sta::find_delays
+    set times {}
+    dict for {name iterm} [port_register_clocks] {
+      if {![catch {arrival $name slow} time]} { dict set times $name [list $time $iterm] }
+    }
+    if {![dict size $times]} { error "cts: no registers on port paths" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap {name entry} $times { lindex $entry 0 }]] / [dict size $times]}]
+    # Groups by their first gate up the tree, or their leaf buffer
+    set groups {}
+    dict for {name entry} $times {
+      lassign $entry time iterm
+      set mover ""
+      set leaf ""
+      set up $iterm
+      while 1 {
+        set driver [clock_driver $up]
+        if {$driver eq ""} break
+        set cell [[$driver getMaster] getName]
+        if {[string match ICG* $cell]} { set mover $driver; break }
+        if {![string match BUFx* $cell] || [string match clock_lift* [$driver getName]]} break
+        if {$leaf eq ""} { set leaf $driver }
+        set up [$driver findITerm A]
+      }
+      if {$mover eq ""} { set mover $leaf }
+      if {$mover eq ""} continue
+      dict lappend groups [$mover getName] [expr {$time - $mean}]
+    }
+    # Taps: the ungated tree's nets below the root, driven by a buffer,
+    # reaching no hardened block or SRAM and no slower than 45 ps, with the
+    # places and arrivals of their pins
+    set taps {}
+    set queue [list $stop_net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      set macro 0
+      set slew 0.0
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} { set macro 1 }
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[catch {arrival $pin_name slow} time]} continue
+        set pin [get_pins $pin_name]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $time]
+        if {[$iterm isInputSignal] && [string match BUFx* [$master getName]] && ![string match clock_lift* [$inst getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend queue $output }
+        }
+      }
+      if {$net ne $stop_net && !$macro && $slew <= 45.0 && [llength $pins]} {
+        dict set taps [$net getName] $pins
+      }
+    }
+    set plan {}
+    set joined {}
+    dict for {name lates} [lsort -stride 2 -index 1 -decreasing -real [concat {*}[lmap {name lates} $groups {
+      list $name [tcl::mathfunc::max {*}$lates]
+    }]]] {
+      set worst $lates
+      if {$worst <= $limit} continue
+      set inst [$block findInst $name]
+      set input [clock_input $inst]
+      set lift [clock_driver $input]
+      if {$lift eq "" || ![string match clock_lift* [$lift getName]]} {
+        # A new buffer takes the place of the gate's driver stage.
+        set lift ""
+        set first [clock_driver $input]
+        if {$first eq "" || ![string match BUFx* [[$first getMaster] getName]]} continue
+        set start [arrival [$first getName]/A slow]
+        set current [[$first findITerm A] getNet]
+      } else {
+        set start [arrival [$lift getName]/A slow]
+        set current [[$lift findITerm A] getNet]
+      }
+      lassign [$input getAvgXY] found x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      set choice ""
+      set best [expr {$worst - 5.0}]
+      dict for {net_name pins} $taps {
+        if {[dict exists $joined $net_name] && [dict get $joined $net_name] >= 2} continue
+        set distance ""
+        foreach pin $pins {
+          lassign $pin pin_x pin_y time
+          set d [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+          if {$distance eq "" || $d < $distance} {
+            set distance $d
+            set tap_time $time
+          }
+        }
+        if {$distance > 35.0} continue
+        set gain [expr {$start - $tap_time - $wire_factor * $distance * $distance}]
+        if {abs($worst - $gain - 5.0) < abs($best)} {
+          set best [expr {$worst - $gain - 5.0}]
+          set choice [list $net_name $gain $distance]
+        }
+      }
+      if {$choice eq "" || [lindex $choice 0] eq [$current getName] || abs($best) >= abs($worst - 5.0) - 2.0} {
+        if {$round == 0} { puts [format "cts: %s stays, its port registers up to %.1f ps after their mean" $name $worst] }
+        continue
+      }
+      dict incr joined [lindex $choice 0]
+      lappend plan [list $name $lift {*}$choice $worst]
+    }
+    if {![llength $plan]} break
+    # New buffers first: insert_buffer refuses a netlist whose parasitics
+    # the edits below have left out of date (EST-0104).
+    foreach entry $plan {
+      lassign $entry name lift
+      if {$lift ne ""} continue
+      set inst [$block findInst $name]
+      set input [clock_input $inst]
+      lassign [$input getAvgXY] found x y
+      set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_lift -net_name clock_lift_net
+      incr lifted
+    }
+    foreach entry $plan {
+      lassign $entry name lift net_name gain distance worst
+      set net [$block findNet $net_name]
+      set inst [$block findInst $name]
+      set input [clock_input $inst]
+      set lift [clock_driver $input]
+      set lift_input [$lift findITerm A]
+      set old [$lift_input getNet]
+      $lift_input disconnect
+      $lift_input connect $net
+      # Buffers left without loads go.
+      while {$old ne "NULL" && [llength [net_loads $old]] == 0} {
+        set driver [$old getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUFx* [[$buffer getMaster] getName]]} break
+        set above [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old
+        set old $above
+      }
+      puts [format "cts: %s, port registers up to %.1f ps after their mean, fed through %s from %s, %.1f ps earlier, %.1f um away" \
+        $name $worst [$lift getName] $net_name $gain $distance]
+    }
+  }
+  estimate_parasitics -placement
+  sta::find_delays
+  set times [lmap {name iterm} [port_register_clocks] {
+    expr {[catch {arrival $name slow} time] ? [continue] : $time}
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "cts: %d port registers at SS, mean %.1f ps, %.1f to %+.1f ps from it" [llength $times] $mean \
+    [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+  foreach pin [get_pins -quiet clock_lift*/A] {
+    puts [format "cts: %s at %.1f ps of slew, %.1f ps at SS" [get_full_name $pin] \
+      [get_property $pin slew_max_rise] [get_property $pin arrival_max_rise]]
+  }
+  return $lifted
+}
+puts "cts: [lift_late_registers 15.0 $clock_root] clock buffers for late port registers"
+
 # Slice clock pins
 # A slice whose registers still clock more than the window before the top's
 # mean gets a delay chain at its pin.
