@@ -273,6 +273,12 @@ fails if any tie cell drives other than one load. With the repair left out,
 it stops on the synthesized tie cell, which has 62 loads (runs, Thirteenth
 pass).
 
+The top's global route stage blocks M5 and M7 along the slices' port edges
+and fails with fewer than eight such keep-outs. Its code, run on a routed
+top with the slices removed, stopped with none (runs, Fourteenth pass). The
+clock stage's buffers for late port registers report the port registers'
+spread at SS when they are done; sign-off's clocks check judges the result.
+
 The ECO stage at both levels checks that the clock tree keeps its wires.
 A clock net whose wire changed by more than a small reroute (a 25 um box or
 5 um of wire) is taken again from a new extraction, and its loads' arrivals

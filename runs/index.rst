@@ -423,6 +423,7 @@ The records:
 - `Eleventh pass`_
 - `Twelfth pass`_
 - `Thirteenth pass`_
+- `Fourteenth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -441,3 +442,4 @@ The records:
 .. _Eleventh pass: eleventh_pass.rst
 .. _Twelfth pass: twelfth_pass.rst
 .. _Thirteenth pass: thirteenth_pass.rst
+.. _Fourteenth pass: fourteenth_pass.rst

@@ -17,7 +17,17 @@ draws both levels from their final layouts.
 
 ## Current build (thirteenth pass)
 
-The current flow builds a top that is not signed off (runs: Thirteenth
+The flow at commit 7eadb55 (runs: Fourteenth pass) ends the top's clock
+stage with a buffer for each group of port registers that still clocks
+more than 15 ps after their mean, and blocks M5 and M7 in a band of 0.2 um
+outside the slices' port edges. A rebuild of the top with it from the
+clock stage read the port registers -21.1 to +14.2 ps from their mean on
+the routed top and left no router markers after detailed routing, but its
+ECO's reroute had not finished (11 markers after 52 iterations) when the
+pass ended, so it has no sign-off run. The last finished build, described
+below, is the thirteenth pass's.
+
+The flow at commit b811c31 built a top that is not signed off (runs: Thirteenth
 pass). Its slice is signed off: one `make signoff` of commit 12c6260 from
 an empty build folder built it, and its files are those of the current RTL
 and flow. The top was built from its floorplan at commit b811c31, where
