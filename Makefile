@@ -121,7 +121,8 @@ slice-place: $(SLICE)/place.odb
 # are timed only in the second: in a sixth-pass trial one round repaired
 # setup from -31.0 to +11.3 ps on its own reading and the finished top read
 # -83.0 ps, behind a buffer that its slew repair put into a register's
-# fanout tree.
+# fanout tree. Last, the nets of any router marker that the reroutes left
+# are routed again around a block on the marker (flow/route_clean.tcl).
 define eco_stages
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),clock_eco_extract,$(OPENROAD) flow/eco_extract.tcl))
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),clock_eco,$(OPENROAD) flow/clock_eco_top.tcl))
@@ -132,6 +133,7 @@ define eco_stages
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2_extract,ECO_FROM=eco $(OPENROAD) flow/eco_extract.tcl))
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2,ECO_FROM=eco $(OPENROAD) flow/eco_top.tcl))
 	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),eco2_route,sh flow/eco_route.sh $(OPENROAD)))
+	$(if $(filter pcd_top,$(1)),$(call run_stage,$(1),route_clean,$(OPENROAD) flow/route_clean.tcl))
 endef
 
 # The ECO keeps every routed wire but those of the nets it changes, and the
@@ -177,7 +179,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 
 $(BUILD)/$(1)/eco.sha: $(BUILD)/$(1)/route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/clock_wires.tcl $(OR_SETUP) $(2) $(3) \
   $(if $(filter pcd_top,$(1)),$(TOP)/eco_mode.txt flow/eco_top.tcl flow/top_legalize.tcl flow/clock_eco_top.tcl \
-    flow/clock_eco_route.tcl flow/clock_trim.tcl) FORCE
+    flow/clock_eco_route.tcl flow/clock_trim.tcl flow/route_clean.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
 	$(if $(filter pcd_top,$(1)),$(if $(filter 0,$(TOP_ECO)),$$(top_without_eco),$$(call eco_stages,$(1))),$$(call eco_stages,$(1)))
