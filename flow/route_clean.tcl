@@ -5,14 +5,19 @@
 # split net slew_split_first_net1910516 and the symbol queue's SRAM edge
 # from its 20th to its 64th iteration, and the second round's reroute kept
 # it: the net runs up the SRAM's east edge on the first M3 track outside it
-# and jogs on M2 there, and the jog's line end stands 15 nm from the SRAM's
-# M2 blockage. Here each marker's signal nets lose their wires and are
-# routed again with the marker's layer blocked, and the block is taken away
-# after. A marker against a cell or macro blocks the gap along that side's
-# whole length, since the same net rerouted around the marker's box alone
-# (a trial) jogged again on the same track 1.7 um further down; any other
-# marker blocks its box. Up to three rounds; the markers that remain are
-# printed and left to sign-off's routing check.
+# and jogs on M2 there, and the jog's line end, which encloses the via to M3
+# on that track, stands 15 nm from the SRAM's M2 blockage. Here each
+# marker's signal nets lose their wires and are routed again around a
+# block, which is taken away after. A marker against a cell or macro blocks
+# the gap on the marker's layer along that side's whole length, and, where
+# the routing layer above runs along the side, that layer's first track
+# outside it, so that no via stands there: in trials on the same database,
+# blocking only the marker's box moved the jog 1.7 um down the same track,
+# and blocking only the gap on M2 along the side left the jog there, 1 nm
+# into the block. The next track stays free, since other nets run on it
+# beside the SRAM. Any other marker blocks its box on its layer. Up to
+# three rounds; the markers that remain are printed and left to sign-off's
+# routing check.
 source [file dirname [info script]]/setup.tcl
 load_checkpoint eco
 source $flow_dir/clock_wires.tcl
@@ -103,28 +108,62 @@ for {set round 1} {$round <= 3 && [llength $markers]} {incr round} {
     set layer_object [$tech findLayer $layer]
     if {$layer_object eq "NULL"} { error "route_clean: no layer $layer" }
     lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    # The gap to an instance's side is blocked along that whole side.
+    lappend blocks [odb::dbObstruction_create $block $layer_object $x0 $y0 $x1 $y1]
+    # The gap to an instance's side, along that whole side
     foreach name $insts {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "route_clean: no instance $name in a marker" }
       set side [$inst getBBox]
       lassign [list [$side xMin] [$side yMin] [$side xMax] [$side yMax]] ix0 iy0 ix1 iy1
       if {abs($x0 - $ix1) <= 1} {
-        lassign [list $ix1 $iy0 $x1 $iy1] x0 y0 x1 y1
+        set band [list $ix1 $iy0 $x1 $iy1]
+        set along VERTICAL
       } elseif {abs($x1 - $ix0) <= 1} {
-        lassign [list $x0 $iy0 $ix0 $iy1] x0 y0 x1 y1
+        set band [list $x0 $iy0 $ix0 $iy1]
+        set along VERTICAL
       } elseif {abs($y0 - $iy1) <= 1} {
-        lassign [list $ix0 $iy1 $ix1 $y1] x0 y0 x1 y1
+        set band [list $ix0 $iy1 $ix1 $y1]
+        set along HORIZONTAL
       } elseif {abs($y1 - $iy0) <= 1} {
-        lassign [list $ix0 $y0 $ix1 $iy0] x0 y0 x1 y1
+        set band [list $ix0 $y0 $ix1 $iy0]
+        set along HORIZONTAL
       } else {
         continue
       }
-      puts [format "route_clean: gap to %s blocked from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
-        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+      lappend blocks [odb::dbObstruction_create $block $layer_object {*}$band]
+      puts [format "route_clean: gap to %s blocked on %s from (%.3f, %.3f) to (%.3f, %.3f) um" $name $layer \
+        {*}[lmap value $band { expr {$value / double($dbu)} }]]
+      # The first track of the routing layer above, where it runs along the side
+      set cut [$layer_object getUpperLayer]
+      set upper [expr {$cut eq "NULL" ? "NULL" : [$cut getUpperLayer]}]
+      if {$upper eq "NULL" || [$upper getDirection] ne $along} break
+      set grid [$block findTrackGrid $upper]
+      if {$grid eq "NULL"} { error "route_clean: no tracks on [$upper getName]" }
+      set half [expr {[$upper getWidth] / 2}]
+      lassign $band bx0 by0 bx1 by1
+      if {$along eq "VERTICAL"} {
+        set tracks [lsort -integer [$grid getGridX]]
+        if {$bx0 == $ix1} {
+          set track [lindex [lmap t $tracks { expr {$t - $half >= $ix1 ? $t : [continue]} }] 0]
+        } else {
+          set track [lindex [lmap t $tracks { expr {$t + $half <= $ix0 ? $t : [continue]} }] end]
+        }
+        set track_band [list [expr {$track - $half}] $iy0 [expr {$track + $half}] $iy1]
+      } else {
+        set tracks [lsort -integer [$grid getGridY]]
+        if {$by0 == $iy1} {
+          set track [lindex [lmap t $tracks { expr {$t - $half >= $iy1 ? $t : [continue]} }] 0]
+        } else {
+          set track [lindex [lmap t $tracks { expr {$t + $half <= $iy0 ? $t : [continue]} }] end]
+        }
+        set track_band [list $ix0 [expr {$track - $half}] $ix1 [expr {$track + $half}]]
+      }
+      if {$track eq ""} { error "route_clean: no [$upper getName] track beside $name" }
+      lappend blocks [odb::dbObstruction_create $block $upper {*}$track_band]
+      puts [format "route_clean: track beside %s blocked on %s from (%.3f, %.3f) to (%.3f, %.3f) um" $name \
+        [$upper getName] {*}[lmap value $track_band { expr {$value / double($dbu)} }]]
       break
     }
-    lappend blocks [odb::dbObstruction_create $block $layer_object $x0 $y0 $x1 $y1]
   }
   if {![dict size $ripped]} {
     puts "route_clean: no net to route again"
