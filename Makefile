@@ -36,7 +36,7 @@ SLICE_VIEWS := $(SLICE)/pcd_slice.lef $(SLICE)/pcd_slice_slow.lib $(SLICE)/pcd_s
 .PHONY: all synth slice-place slice-final slice-abstract top-place top-final handoff signoff own-checks \
   cell-mix clock-figures ci-place ci-place-fault early early-slice early-top \
   ci-place-unconstrained-fault ci-place-macro-fault ci-place-supply-fault \
-  check-floorplan check-floorplan-fault eco-clock-wires-fault eco-clock-arrivals-fault size clean-flow FORCE \
+  check-floorplan check-floorplan-fault eco-clock-wires-fault eco-clock-arrivals-fault route-clean-fault size clean-flow FORCE \
   ci model-check sim-check signoff-function signoff-function-slice signoff-function-top \
   scan-shift flat-timing idle-ratio
 
@@ -338,6 +338,20 @@ eco-clock-arrivals-fault: $(SLICE)/eco.odb tests/cases/eco_clock_arrival_shift.t
 	@grep "taken as 2 ps earlier" $(BUILD)/cases/eco_clock_arrival_shift.log
 	@grep "moved beyond the other clock loads" $(BUILD)/cases/eco_clock_arrival_shift.log
 
+# The top's router-marker stage must fail on a router report with a line
+# that it cannot read (a deliberate bad input: a box without its comma). It
+# runs on a copy of the top's ECO result.
+ROUTE_CLEAN_CASE := $(BUILD)/cases/route_clean
+route-clean-fault: $(TOP)/eco.odb tests/cases/route_clean_unread.rpt
+	@rm -rf $(ROUTE_CLEAN_CASE); mkdir -p $(ROUTE_CLEAN_CASE)/pcd_top
+	@ln -s $(abspath $(SLICE)) $(ROUTE_CLEAN_CASE)/pcd_slice
+	@cp $(TOP)/eco.odb $(ROUTE_CLEAN_CASE)/pcd_top/eco.odb
+	@cp tests/cases/route_clean_unread.rpt $(ROUTE_CLEAN_CASE)/pcd_top/eco_drc.rpt
+	@if LEVEL=pcd_top OUT_DIR=$(ROUTE_CLEAN_CASE)/pcd_top $(OPENROAD) flow/route_clean.tcl \
+	    > $(BUILD)/cases/route_clean.log 2>&1; then \
+	  echo "route_clean passed a router report line that it cannot read"; exit 1; fi
+	@grep "route_clean: unread line" $(BUILD)/cases/route_clean.log
+
 # Cell counts at 8 and 4 lanes, each from a copy of the RTL in build/ with
 # the package's LANES set
 size:
@@ -485,7 +499,7 @@ roundtrip-netlist-fault:
 # fails at the end if any part failed.
 # The slice's sign-off runs while the top is built.
 own-checks: model-check sim-check scan-shift flat-timing port-budgets port-budgets-fault idle-ratio cell-mix \
-  clock-figures clock-slew roundtrip-netlist
+  clock-figures clock-slew roundtrip-netlist route-clean-fault
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(HANDOFF_SLICE)
 	$(SIGNOFF) run -j 8 $(SIGNOFF_ARGS) signoff/pcd_slice.toml --out build/signoff/pcd_slice

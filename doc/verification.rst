@@ -279,6 +279,15 @@ top with the slices removed, stopped with none (runs, Fourteenth pass). The
 clock stage's buffers for late port registers report the port registers'
 spread at SS when they are done; sign-off's clocks check judges the result.
 
+The top's ECO ends by routing the nets of any router marker that its
+reroutes left again around a block on the marker (runs, Fifteenth pass). It
+fails on a line of the router's report that it cannot read, on a missing
+report and on a clock net whose wire changed beyond the tolerance below.
+``make route-clean-fault``, one of the own checks, runs it on a copy of the
+top's ECO result with a report whose box line lacks its comma, and must
+see it fail; it was also seen failing on a missing report. The markers
+that it leaves are judged by sign-off's routing check.
+
 The ECO stage at both levels checks that the clock tree keeps its wires.
 A clock net whose wire changed by more than a small reroute (a 25 um box or
 5 um of wire) is taken again from a new extraction, and its loads' arrivals

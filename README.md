@@ -167,7 +167,8 @@ clock ECO on the routed tree: a clock pin over 95% of the 60 ps slew limit
 takes a copy of its driver beside it, and registers on port paths that
 clock more than 80% of the port-skew limit after their mean take their
 clock gate up the tree; the timing ECO's two rounds then repair the new
-arrivals. A clock net whose wire
+arrivals, and a last stage routes the nets of any router marker that the
+reroutes left again around a block on the marker. A clock net whose wire
 changed by more than a small reroute (a 25 um box and 5 um of wire) is
 extracted again, and the stage fails unless each of its loads' arrivals
 moved within the range of the other clock loads. The
@@ -182,7 +183,7 @@ final layouts and netlists `make scan-shift`, `make flat-timing`,
 `make port-budgets`, `make idle-ratio`, `make cell-mix`, `make clock-slew`,
 `make roundtrip-netlist` and `make clock-figures`, each with a fault case
 that must fail (`make clock-slew-fault`, `make roundtrip-netlist-fault`,
-`make eco-clock-wires-fault`, `make eco-clock-arrivals-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
+`make eco-clock-wires-fault`, `make eco-clock-arrivals-fault`, `make route-clean-fault` and the others named in the Makefile). `THREADS` sets OpenROAD's thread count (8 by
 default); runs repeat exactly only at a fixed count, and a clean build of
 the same commit on other machines has routed another top (runs:
 Thirteenth pass).
