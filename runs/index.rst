@@ -403,6 +403,33 @@ figures of a full sign-off run with its own extraction.
      - 0
      - 3 router markers; 0 (145 of 725 windows)
      - 4,889
+   * - `Fifteenth pass`_, slice, sign-off (clean build of cc715b2)
+     - slice
+     - final
+     - +19.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (36 of 154 windows)
+     - 5,320
+   * - `Fifteenth pass`_, top, sign-off (clean build of cc715b2)
+     - top
+     - final
+     - +20.1
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 1 router marker; 0 (145 of 725 windows)
+     - 4,881
+   * - `Fifteenth pass`_, top, sign-off (ea3a382)
+     - top
+     - final
+     - +20.1
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0 (145 of 725 windows)
+     - 4,881
 
 The records:
 
@@ -424,6 +451,7 @@ The records:
 - `Twelfth pass`_
 - `Thirteenth pass`_
 - `Fourteenth pass`_
+- `Fifteenth pass`_
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Slice placement: slice_placement.rst
@@ -443,3 +471,4 @@ The records:
 .. _Twelfth pass: twelfth_pass.rst
 .. _Thirteenth pass: thirteenth_pass.rst
 .. _Fourteenth pass: fourteenth_pass.rst
+.. _Fifteenth pass: fifteenth_pass.rst

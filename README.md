@@ -10,55 +10,49 @@ registers (`pcd_top`).
 
 <img src="runs/pcd_top_layout.png" width="640" alt="pcd_top with its four slices, cells coloured by unit, SRAMs and slice outlines drawn, signal pins on the north and south edges">
 
-The picture shows the final top of the twelfth pass with its four slices
+The picture shows the final top of the fifteenth pass with its four slices
 inside their outlines (queue SRAMs at the spine's ends, the hub between the
 slices' hub ends, the slices' port edges facing the spine); `make picture`
 draws both levels from their final layouts.
 
-## Current build (thirteenth pass)
+## Current build (fifteenth pass)
 
-The flow at commit 7eadb55 (runs: Fourteenth pass) ends the top's clock
-stage with a buffer for each group of port registers that still clocks
-more than 15 ps after their mean, and blocks M5 and M7 in a band of 0.2 um
-outside the slices' port edges. A rebuild of the top with it from the
-clock stage read the port registers -21.1 to +14.2 ps from their mean on
-the routed top and left no router markers after detailed routing, but its
-ECO's reroute had not finished (11 markers after 52 iterations) when the
-pass ended, so it has no sign-off run. The last finished build, described
-below, is the thirteenth pass's.
+The current build began as one `make signoff` of commit cc715b2 from a
+clean checkout on this machine, at 8 threads (runs: Fifteenth pass). Its
+top failed sign-off on one router marker that the ECO's reroutes left at
+the symbol queue SRAM's east edge. The top's ECO now ends with a stage
+that routes the nets of any such marker again around a block (commit
+9e4e0b6). The clone was moved to that commit, where make ran the top's ECO
+stages again and finished the top, and then to commit ea3a382, where the
+top's sign-off, the hand-off and the own checks ran. No input of the
+slice's stages, nor of the top's stages before its ECO, differs between
+cc715b2 and ea3a382, and the stages repeat exactly at a fixed thread
+count, so a clean `make signoff` of ea3a382 here is expected to build the
+same layouts; that single run was not made.
 
-The flow at commit b811c31 built a top that is not signed off (runs: Thirteenth
-pass). Its slice is signed off: one `make signoff` of commit 12c6260 from
-an empty build folder built it, and its files are those of the current RTL
-and flow. The top was built from its floorplan at commit b811c31, where
-each load of a constant takes a tie cell of its own and the second round of
-the top's ECO repeats its setup repair on the extracted wires, with the
-thread count fixed at 8.
-
-- slice: SIGNOFF PASS pcd_slice, 29 passed, with setup +22.7 ps at SS,
-  hold +9.2 ps at FF, port skew 29.6 ps, IR drop 0.45%, 38.3 mW at TT;
-- top: SIGNOFF FAIL pcd_top, 27 passed, with setup +15.8 ps at SS and hold
-  +9.5 ps at FF, and two misses, both listed in `signoff/pending`:
-  - port skew: 89 of 668 port registers clock over the limit at SS, the
-    worst (`u_symbol_queue.skid_entry[0][0]_reg`) 49.9 ps after their mean
-    against 44.4 ps;
-  - three router markers on M6 where an ECO net meets `u_slice3`'s west
-    edge, at (144.9, 127.4) um.
+- slice: SIGNOFF PASS pcd_slice, 28 passed (the clean build's run), with
+  setup +19.8 ps at SS, hold +10.1 ps at FF, port skew 30.0 ps, IR drop
+  0.45%, 38.3 mW at TT;
+- top: SIGNOFF PASS pcd_top, 29 passed, with setup +20.1 ps at SS, hold
+  +9.0 ps at FF, port skew 42.5 ps against 44.4 ps, no router marker,
+  357,338 um of wire, IR drop 1.37%, 170.1 mW at TT.
 
 Every own check passes on this build: the model and simulations, scan
-shift, flat timing in both modes (setup +10.0 ps at SS, hold +7.3 ps at
-FF), the port budgets (worst flat margin +7.3 ps), the idle ratio (7.33%),
-cell mix, the clock slew at every tree pin (top worst 53.2 ps at SS) and
-the round trip on the final netlists.
+shift, flat timing in both modes (setup +9.8 ps at SS, hold +9.0 ps at
+FF), the port budgets (worst flat margin +14.2 ps), the idle ratio (7.45%),
+cell mix, the clock slew at every tree pin (top worst 53.5 ps at SS), the
+round trip on the final netlists and the router-marker stage's fault case.
 
-The `make signoff` of commit 12c6260 from an empty build folder repeated
-the twelfth pass's build here to the last figure (top setup +20.102 ps,
-wire 355,526 um), read SIGNOFF PASS at both levels (slice 29 passed, top 30
-passed) and passed every own check. A clean build of
-the same commit on other machines routed another top, on which the top's
-single tie net read 523.9 ps of slew at SS against 250 ps; that is what the
-tie cell for each load mends. Unless another run is named, the figures
-under Targets and results are the twelfth pass's.
+The slice's stages took 67 min and the top's 84 min after them; the ECO
+stages with the new last stage took 58 min, and the top's sign-off run
+30 min. Clean builds of one commit on other machines have routed other
+tops (runs: Thirteenth pass), so these figures are this machine's.
+
+Earlier tops of this flow: the thirteenth pass's top at commit b811c31
+read SIGNOFF FAIL pcd_top, 27 passed, on port skew (49.9 ps against
+44.4 ps) and three M6 router markers at `u_slice3`'s edge, which commit
+7eadb55 mends (runs: Fourteenth pass); the fourteenth pass's rebuild at
+7eadb55, on another machine, did not finish its ECO's reroute.
 
 ### Release 1.2
 
@@ -96,20 +90,19 @@ slice's files have not changed since release 1.0.
 
 ## Targets and results
 
-All figures are from the twelfth pass's build (runs: Eleventh pass for
-the slice, Twelfth pass for the top), sign-off's extraction and the own
-checks on its final layouts, unless another run is named. The current
-flow's top differs (Current build).
+All figures are from the fifteenth pass's build (runs: Fifteenth pass),
+sign-off's extraction and the own checks on its final layouts, unless
+another run is named.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +22.7 ps at SS, hold +9.2 ps at FF; top: setup +20.1 ps at SS, hold +9.3 ps at FF; shift mode with every scan flop clocked: slice +3,380.8 ps, top +747.1 ps setup at SS |
-| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 421.5 to 499.6 ps at SS (mean 456.1 ps, skew 78.1 ps), slices' registers at 293.4 ps after pins at 173.8 to 174.7 ps; port skew 29.5 ps against 44.4 ps; clock slew at the registers 39.5 ps at TT; own clock-slew check passes (worst tree pin 56.0 ps at SS) |
-| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 263.8 to 315.6 ps at SS (mean 293.4 ps, skew 51.8 ps), port skew 29.6 ps; own clock-slew check passes (worst tree pin 55.8 ps at SS) |
+| core clock, SS 0.63 V 100 C, extracted | 0.888 ns, no setup or hold miss | slice: setup +19.8 ps at SS, hold +10.1 ps at FF; top: setup +20.1 ps at SS, hold +9.0 ps at FF; shift mode with every scan flop clocked: slice +3,411.7 ps, top +718.7 ps setup at SS |
+| top clock | slices' registers with the top's registers, clock slew at most 60 ps | top registers 408.1 to 473.5 ps at SS (mean 447.5 ps, skew 65.4 ps), slices' registers at 294.0 ps after pins at 169.1 to 170.5 ps; port skew 42.5 ps against 44.4 ps; clock slew at the registers 37.6 ps; own clock-slew check passes (worst tree pin 53.5 ps at SS) |
+| slice clock | skew and port skew within sign-off's limits, clock slew at most 60 ps | registers 264.0 to 316.4 ps at SS (mean 294.0 ps, skew 52.4 ps), port skew 30.0 ps; own clock-slew check passes (worst tree pin 54.5 ps at SS) |
 | throughput | lanes x cycles per vector at most 2,048 | 4 x 512 = 2,048 (bench run `workload`) |
 | lanes | 4 to 8 | 4 (runs: Trial synthesis) |
 | hub round trip | at most 7 cycles, equal for all four slices | 7 on all four slices, on the RTL and on the final netlists |
-| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +10.2 ps (residuals, hold at FF), worst flat margin +15.0 ps (outputs, hold at FF) (integration notes, Slice boundary) |
+| port budgets | every slice port group within its budget at both levels | every group passes: worst slice-alone margin +10.7 ps (residuals, hold at FF), worst flat margin +14.2 ps (outputs, hold at FF) (integration notes, Slice boundary) |
 | slice cells (estimate) | 27,000 | 39,580 synthesized |
 | top cells (estimate) | 11,000 | 20,346 synthesized |
 | placed cells (estimate) | about 119,000 | about 178,700 synthesized, with four slices |
@@ -118,8 +111,8 @@ flow's top differs (Current build).
 | SLVT share | at most 35% of cells | slice 6.9%, top 10.1% |
 | scan chains | at most about 500 flops | 333 (slice), 420 (top), the longest in the scan shift run |
 | scan shift | every chain shifts through | slice: 8 chains; top: 48 chains, on the final netlists |
-| idle power | at most 15% of full load | 7.35% (5.032 of 68.502 mW at TT, netlist activity, sign-off's extraction) |
-| static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.37% at 170.0 mW at TT |
+| idle power | at most 15% of full load | 7.45% (5.109 of 68.611 mW at TT, netlist activity, sign-off's extraction) |
+| static IR drop | 1% slice, 2% top | slice 0.45% at 38.3 mW; top 1.37% at 170.1 mW at TT |
 | coverage | at least 90% of lines and branches | slice 100% and 100%; top 99.6% and 99.1% |
 
 ## Hand-off views
